@@ -12,6 +12,10 @@ include flow/synth.mk
 PNR ?= build/pnr
 SYNTH_ODB ?= $(SYNTH_DATABASE)
 SDC_FUNC ?= constraints/func.sdc
+SDC_FLOW ?= constraints/flow.sdc
+# The stages from the clock tree on run outside CI, on 8 threads.
+ROUTE_THREADS := 8
+OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -no_init -exit
 
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-cases model bench early ci FORCE
 
@@ -20,6 +24,12 @@ pdn: $(PNR)/3_pdn.odb
 place: $(PNR)/4_place.odb
 .PHONY: scan
 scan: $(PNR)/5_scan.odb
+.PHONY: cts groute route finish gds
+cts: $(PNR)/6_cts.odb
+groute: $(PNR)/7_grt.odb
+route: $(PNR)/8_route.odb
+finish: $(PNR)/final.odb
+gds: $(PNR)/final.gds
 
 # Content stamps
 # The checkout is laid out anew each session, so file dates mean nothing. Each
@@ -38,6 +48,21 @@ $(PNR)/pdn.stamp: flow/pdn.tcl flow/macros.tcl flow/settings.tcl $(PNR)/floorpla
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/place.stamp: flow/place.tcl flow/checks.tcl flow/macros.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/pdn.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(PNR)/tree.stamp: flow/tree.tcl flow/clocks.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/scan.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(PNR)/cts.stamp: flow/cts.tcl flow/clocks.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/tree.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(PNR)/groute.stamp: flow/groute.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/cts.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(PNR)/finish.stamp: flow/finish.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/scan.stamp: flow/scan.tcl flow/checks.tcl flow/libraries.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/place.stamp FORCE
@@ -65,6 +90,93 @@ $(PNR)/5_scan.odb: $(PNR)/scan.stamp $(PNR)/4_place.odb
 	  $(OPENROAD) flow/scan.tcl 2>&1 | tee $(PNR)/5_scan.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
+# From the clock tree on, the flow times with scan_en free (constraints/flow.sdc), so that
+# the scan paths get hold repair and the scan enable a buffer tree.
+$(PNR)/6_1_tree.odb: $(PNR)/tree.stamp $(PNR)/5_scan.odb
+	INPUT_DB=$(PNR)/5_scan.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FLOW) REPORT_DIR=$(PNR)/reports \
+	  $(OPENROAD_ROUTE) flow/tree.tcl 2>&1 | tee $(PNR)/6_1_tree.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+$(PNR)/6_cts.odb: $(PNR)/cts.stamp $(PNR)/6_1_tree.odb
+	INPUT_DB=$(PNR)/6_1_tree.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FLOW) REPORT_DIR=$(PNR)/reports \
+	  $(OPENROAD_ROUTE) flow/cts.tcl 2>&1 | tee $(PNR)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+$(PNR)/7_grt.odb: $(PNR)/groute.stamp $(PNR)/6_cts.odb
+	INPUT_DB=$(PNR)/6_cts.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FLOW) REPORT_DIR=$(PNR)/reports \
+	  $(OPENROAD_ROUTE) flow/groute.tcl 2>&1 | tee $(PNR)/7_grt.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+$(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
+	INPUT_DB=$(PNR)/7_grt.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports \
+	  $(OPENROAD_ROUTE) flow/droute.tcl 2>&1 | tee $(PNR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+# The final database, its DEF and netlist come together from one run.
+$(PNR)/final.odb: $(PNR)/finish.stamp $(PNR)/8_route.odb
+	INPUT_DB=$(PNR)/8_route.odb OUTPUT_DB=$@.tmp OUTPUT_DEF=$(PNR)/final.def OUTPUT_NETLIST=$(PNR)/final.v \
+	  SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(PNR)/reports \
+	  $(OPENROAD_ROUTE) flow/finish.tcl 2>&1 | tee $(PNR)/9_final.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
+# Bump feed of the IR check, from the power grid
+# The committed copy in signoff/ must equal a fresh one, which sign-off's rebuilt check holds.
+.PHONY: bumps
+bumps: $(PNR)/bumps.toml
+	cp $< signoff/bumps.toml
+
+$(PNR)/bumps.toml: scripts/bump_sources.tcl $(PNR)/3_pdn.odb
+	DATABASE=$(PNR)/3_pdn.odb OUTPUT=$@.tmp $(OPENROAD) scripts/bump_sources.tcl
+	mv $@.tmp $@
+
+# GDS
+# KLayout streams the final DEF with the cells' GDS. The SRAM models have no layout
+# and stay empty cells, as black boxes.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= /opt/eda/bin/python3
+CELL_LEFS := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef
+
+$(PNR)/klayout.lyt: $(PNR)/finish.stamp
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(PNR)
+
+$(PNR)/final.gds: $(PNR)/final.odb $(PNR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tickseed -rd in_def=$(PNR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp.gds \
+	  -rd tech_file=$(PNR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR)/9_gds.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp.gds $@
+
+# Hand-off views
+# Each corner's timing model comes from a session of its own, since with several corners
+# loaded the fast model takes the slow clock-to-output delays.
+VIEWS := build/views
+.PHONY: views
+views: $(VIEWS)/tickseed_slow.lib $(VIEWS)/tickseed_typical.lib $(VIEWS)/tickseed_fast.lib $(PNR)/final.gds
+	cp $(PNR)/final.gds $(PNR)/final.v $(VIEWS)/
+	cp constraints/*.sdc $(VIEWS)/
+
+$(VIEWS)/tickseed_%.lib: flow/views.tcl $(PNR)/final.odb
+	@mkdir -p $(VIEWS)
+	INPUT_DB=$(PNR)/final.odb SDC_FILE=$(SDC_FUNC) VIEWS_DIR=$(VIEWS) CORNER=$* \
+	  $(OPENROAD_ROUTE) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Sign-off
+# The whole sign-off run on the final layout, then the project's own checks of what it
+# does not measure. The own checks run even when sign-off fails, and either failure
+# fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/full
+.PHONY: signoff own-checks
+signoff: $(PNR)/final.gds $(PNR)/bumps.toml views
+	signoff run signoff/tickseed.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
+	  verdict=$$?; $(MAKE) own-checks; own=$$?; \
+	  test $$verdict -eq 0 -a $$own -eq 0
+
+own-checks: scan-shift xprop-reset metrics
+
 # The check reads the stitched database, so the chains are held to their targets too.
 check-floorplan: $(PNR)/5_scan.odb
 	DATABASE=$(PNR)/5_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -87,6 +199,10 @@ check-floorplan-cases: $(PNR)/4_place.odb
 	fi
 	@grep -q '^FAIL' $(PNR)/cases/wrong_layer.check || { echo "wrong_layer: check did not run"; exit 1; }
 	@echo "wrong_layer: check failed as it must"; grep '^FAIL' $(PNR)/cases/wrong_layer.check
+
+# The project's own checks on the final layout, beside the sign-off command
+-include scripts/sim.mk
+-include scripts/metrics.mk
 
 # Models, bench and early sign-off
 model:

@@ -1,5 +1,5 @@
 # Tickseed-MPF sign-off configuration for the flat block
-include = "signoff/tickseed.limits.toml"
+include = ["signoff/tickseed.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 # reg_clk is clk divided by two outside the block, rising with every second clk edge
@@ -33,6 +33,11 @@ name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 model = "tb/macros/fakeram_256x64.v"
+
+# The committed bump feed equals one generated afresh from the power grid.
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/pnr/bumps.toml"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,94 @@
+# Global routing, repair on its parasitics, antenna repair
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/route_settings.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/macros.tcl
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_dont_use $dont_use_cells
+
+# Global route
+# The stage stops on any overflow, since detailed routing must not start with it. With
+# ALLOW_CONGESTION set it writes the database anyway, for study only.
+# Every layer keeps a quarter of its tracks back for the detailed router.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+pin_access
+set congestion_report $report_dir/7_congestion.rpt
+set allow {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+  set allow -allow_congestion
+}
+global_route -congestion_report_file $congestion_report -verbose {*}$allow
+
+# Congestion in the data mover band
+# The band crosses the spine north to south over the central macros and the gap, and
+# its 592 bits share the gap with the spine's east-west traffic.
+set roles [macro_roles]
+lassign [dm_band $roles] band_x0 band_x1
+set band_overflow 0
+set total_overflow 0
+set report [open $congestion_report]
+set overflow 0
+while {[gets $report line] >= 0} {
+  if {[regexp {overflow:(\d+)} $line -> overflow]} {
+    continue
+  }
+  if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+    incr total_overflow $overflow
+    set xc [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
+    if {$xc >= $band_x0 && $xc <= $band_x1} {
+      incr band_overflow $overflow
+    }
+  }
+}
+close $report
+set summary [open $report_dir/7_band.rpt w]
+puts $summary [format "data mover band %.1f to %.1f um: overflow %d of %d" \
+  [ord::dbu_to_microns $band_x0] [ord::dbu_to_microns $band_x1] $band_overflow $total_overflow]
+close $summary
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Heat Maps/Routing Congestion} true $report_dir/7_congestion.png
+
+# Repair on global-route parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_design.rpt {*}$allow
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
+  -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_timing.rpt {*}$allow
+
+# Antennas
+# The ASAP7 technology LEF carries no antenna rules, so this finds nothing there; it
+# stays in the flow so that the check runs on every database.
+repair_antennas
+check_antennas -report_file $report_dir/7_antennas.rpt
+
+global_connect
+check_placement -verbose
+check_constraints
+check_macros $block
+check_supplies $block
+write_db $::env(OUTPUT_DB)
+
+# Reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $report_dir/7_slack.rpt
+report_worst_slack -min -digits 1 >> $report_dir/7_slack.rpt
+report_tns -digits 1 >> $report_dir/7_slack.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report_dir/7_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $report_dir/7_hold.rpt
