@@ -1,0 +1,42 @@
+# Gate-level simulations of the final netlist: scan shift and control outputs after reset
+
+NETLIST ?= build/pnr/final.v
+CHAINS ?= build/pnr/reports/scan_chains.rpt
+SIM_CHECKS := build/sim_checks
+
+.PHONY: scan-shift xprop-reset sim-cases
+
+scan-shift:
+	@mkdir -p $(SIM_CHECKS)
+	NETLIST=$(NETLIST) CHAINS=$(CHAINS) WORK=$(SIM_CHECKS)/scan_shift \
+	  scripts/sim/scan_shift.sh 2>&1 | tee $(SIM_CHECKS)/scan_shift.log; test $${PIPESTATUS[0]} -eq 0
+
+xprop-reset:
+	@mkdir -p $(SIM_CHECKS)
+	NETLIST=$(NETLIST) WORK=$(SIM_CHECKS)/reset_xprop \
+	  scripts/sim/reset_xprop.sh 2>&1 | tee $(SIM_CHECKS)/reset_xprop.log; test $${PIPESTATUS[0]} -eq 0
+
+# Each check must fail on its bad copy of the netlist, and only where the copy was broken.
+sim-cases:
+	@mkdir -p $(SIM_CHECKS)/cases
+	@awk -v chain=5 -v position=400 -f tests/cases/scan_skipped_flop.awk $(CHAINS) $(NETLIST) $(NETLIST) \
+	  > $(SIM_CHECKS)/cases/scan_skipped_flop.v
+	@if NETLIST=$(SIM_CHECKS)/cases/scan_skipped_flop.v CHAINS=$(CHAINS) WORK=$(SIM_CHECKS)/cases/scan_skipped_flop \
+	    scripts/sim/scan_shift.sh > $(SIM_CHECKS)/cases/scan_skipped_flop.log 2>&1; then \
+	  echo "scan_skipped_flop: check passed a bad netlist"; exit 1; \
+	fi
+	@grep -q '^chain  5: .*FAIL' $(SIM_CHECKS)/cases/scan_skipped_flop.log \
+	  && test $$(grep -c ' pass$$' $(SIM_CHECKS)/cases/scan_skipped_flop.log) -eq 15 \
+	  || { echo "scan_skipped_flop: check did not fail on chain 5 alone"; exit 1; }
+	@echo "scan_skipped_flop: check failed as it must"
+	@grep -E '^chain  5|^FAIL' $(SIM_CHECKS)/cases/scan_skipped_flop.log
+	@awk -f tests/cases/xprop_open_hs_valid.awk $(NETLIST) > $(SIM_CHECKS)/cases/xprop_open_hs_valid.v
+	@if NETLIST=$(SIM_CHECKS)/cases/xprop_open_hs_valid.v WORK=$(SIM_CHECKS)/cases/xprop_open_hs_valid \
+	    scripts/sim/reset_xprop.sh > $(SIM_CHECKS)/cases/xprop_open_hs_valid.log 2>&1; then \
+	  echo "xprop_open_hs_valid: check passed a bad netlist"; exit 1; \
+	fi
+	@grep -q '^FAIL hs_valid unknown' $(SIM_CHECKS)/cases/xprop_open_hs_valid.log \
+	  && test $$(grep -c '^FAIL .* unknown at' $(SIM_CHECKS)/cases/xprop_open_hs_valid.log) -eq 1 \
+	  || { echo "xprop_open_hs_valid: check did not fail on hs_valid alone"; exit 1; }
+	@echo "xprop_open_hs_valid: check failed as it must"
+	@grep '^FAIL' $(SIM_CHECKS)/cases/xprop_open_hs_valid.log

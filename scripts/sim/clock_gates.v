@@ -1,0 +1,25 @@
+// Clock gate of the macro clocks after the clock-tree stage, as the testbench's ICGx1 model
+module ICGx4_ASAP7_75t_L (
+    GCLK,
+    ENA,
+    SE,
+    CLK
+);
+
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+
+    reg enable_latch;
+
+    // latch open while the clock is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
