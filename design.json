@@ -39,7 +39,7 @@
       "+test=workload",
       "+test=latency",
       "+test=mbist",
-      "+test=mbist_fault +mbist_fault=u_meta.g_bank[2]",
+      "+test=mbist_fault +mbist_fault=u_meta.g_bank[2]:44,u_data.g_bank[3].g_lane[3]:77",
       "+test=failover",
       "+test=backpressure",
       "+test=race",

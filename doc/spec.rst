@@ -1016,11 +1016,20 @@ Both clock pins are at the middle of the west edge. The ``clk`` tree is driven
 from a root buffer at the centre of the spine. Each macro's clock passes
 through the clock gate in its wrapper, enabled when the macro is accessed and
 always on in ``bist`` and ``shift``. The tree places the macro clock pins 40
-to 60 ps ahead of the mean flop clock. The shortest flop-to-macro path at FF
-is about a flop's clock-to-output delay of 35 ps, against 50 ps of macro hold
-and 8 ps of uncertainty. An advance of 40 ps covers that with about 17 ps to
-spare and needs no delay chains, and stopping at 60 ps limits what the stage
-A paths lose. The macro outputs gain the same time.
+to 60 ps ahead of the mean flop clock at the FF corner. The shortest
+flop-to-macro path at FF is about a flop's clock-to-output delay of 35 ps,
+against 50 ps of macro hold and 8 ps of uncertainty. An advance of 40 ps
+covers that with about 17 ps to spare and needs no delay chains, and stopping
+at 60 ps limits what the stage A paths lose. The macro outputs gain the same
+time. Tree delays scale with the corner, so the same tree puts the macros
+about 75 to 115 ps ahead at SS, where the stage A paths are timed.
+
+In the layout the macros hang on a shallow branch of their own, next to the
+flop tree's root, and the wrapper's ``ICGx1`` is sized up to ``ICGx4`` of the
+same function and placed beside the macro's clock pin. An ``ICGx1`` takes over
+200 ps to drive the 25 fF clock pin at SS, with an edge of about 420 ps. Delay
+buffers at the branch root, and in front of the gates of the earliest macros,
+then set the advance.
 
 The ``reg_clk`` tree is small. Its mean insertion delay is matched to that of
 ``clk`` within 30 ps, so transfers between the clocks see no more skew than

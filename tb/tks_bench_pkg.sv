@@ -319,7 +319,7 @@ package tks_bench_pkg;
         function logic [15:0] free_tag();
             logic [15:0] t;
             do
-                t = 16'($urandom);
+                t = 16'($urandom) | model.fault_tag_bit;
             while (!model.tag_free(t));
             return t;
         endfunction

@@ -81,6 +81,7 @@ package tks_ref_pkg;
         int          copies_side [2];
         int          t_first_copy = NEVER;
         int          t_last_copy = NEVER;
+        int          t_copies [$];
         int          t_decision_low = NEVER;
         int          candidate = 0;
         bit          candidate_certain;
@@ -159,6 +160,13 @@ package tks_ref_pkg;
         int          t_change_path [48];
         int          t_reset;
 
+        // Known macro faults seen in traffic: a metadata row whose tag bit reads 0, which every status
+        // of its slot must show, and entry bits that commands leave at 0 so that a data fault hides.
+        int          fault_slot = -1;
+        logic [15:0] fault_tag_bit = '0;
+        logic [511:0] sqe_zero = '0;
+        int          fault_statuses;
+
         // statistics for the directed checks
         int          seen_half1_on_a;
         int          reissues_seen;
@@ -206,12 +214,13 @@ package tks_ref_pkg;
             return int'(prescale) + 1;
         endfunction
 
+        // A setting of 0 acts at every scan visit, so its lower bound is 0 rather than negative.
         function int timeout_min_cycles();
-            return (int'(timeout) - 1) * tick_cycles();
+            return max2(int'(timeout) - 1, 0) * tick_cycles();
         endfunction
 
         function int drain_min_cycles();
-            return (int'(drain) - 1) * tick_cycles();
+            return max2(int'(drain) - 1, 0) * tick_cycles();
         endfunction
 
         function int scan_pass_cycles();
@@ -400,6 +409,16 @@ package tks_ref_pkg;
             return !tag_owner.exists(tag);
         endfunction
 
+        // tag of the command that a status carrying tag belongs to, which differs only on the faulty slot
+        function logic [15:0] status_owner(logic [15:0] tag);
+            logic [15:0] full;
+            full = tag | fault_tag_bit;
+            if (fault_slot >= 0 && !tag_owner.exists(tag) && tag_owner.exists(full) &&
+                commands[tag_owner[full]].slot == fault_slot)
+                return full;
+            return tag;
+        endfunction
+
         function host_command new_command(logic [15:0] tag, logic [8:0] nexus);
             host_command c;
             c = new();
@@ -412,6 +431,7 @@ package tks_ref_pkg;
             c.sqe[7:0] = ($urandom % 2) ? 8'h01 : 8'h02;
             c.sqe[95:64] = c.serial;
             c.sqe[127:96] = ~c.serial;
+            c.sqe = c.sqe & ~sqe_zero;
             commands.push_back(c);
             tag_owner[tag] = c.serial;
             return c;
@@ -631,6 +651,7 @@ package tks_ref_pkg;
             c.gen_last = g;
             c.side_last = side;
             c.t_last_copy = cycle;
+            c.t_copies.push_back(cycle);
             c.candidate = 0;
             c.candidate_certain = 0;
             return serial;
@@ -695,6 +716,15 @@ package tks_ref_pkg;
             tag = data[111:96];
             if (trace)
                 $display("[%0d] hs tag %h dw3 %h dw0 %0d", cycle, tag, data[127:96], data[31:0]);
+            if (fault_slot >= 0) begin
+                if (status_owner(tag) != tag) begin
+                    tag = status_owner(tag);
+                    data[111:96] = tag;
+                    fault_statuses++;
+                end else if (tag_owner.exists(tag) && commands[tag_owner[tag]].slot == fault_slot) begin
+                    fail($sformatf("hs: status for tag %h on slot %0d without the stuck tag bit of its metadata row", tag, fault_slot));
+                end
+            end
             if (!tag_owner.exists(tag)) begin
                 fail($sformatf("hs: status for tag %h, which is not in flight (data %h)", tag, data));
                 return;

@@ -170,6 +170,7 @@ module tickseed_tb;
     int           hs_mode;
     int           hs_percent = 100;
     logic [47:0]  path_value = '0;
+    logic [47:0]  path_flap = '0;
     bit           check_ready [2];
     int           ready_low [2];
     int           ready_low_run [2];
@@ -290,7 +291,7 @@ module tickseed_tb;
         // a status waits at the port until it is taken
         if (hs_valid && !in_reset) begin
             logic [15:0] tag;
-            tag = hs_data[111:96];
+            tag = model.status_owner(hs_data[111:96]);
             if (model.tag_free(tag))
                 fail($sformatf("hs_valid with tag %h, which has no command in flight", tag));
             else if (!model.commands[model.tag_owner[tag]].accepted)
@@ -489,7 +490,7 @@ module tickseed_tb;
                 2: hs_ready <= 1'b0;
                 default: hs_ready <= 1'b1;
             endcase
-            path_up <= path_value;
+            path_up <= path_value ^ (path_flap & {48{cycle[0]}});
             mbist_start <= mbist_start_level;
         end
 

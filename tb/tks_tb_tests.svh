@@ -235,22 +235,48 @@
         return -1;
     endfunction
 
-    // March C- on every macro, with or without an injected fault
+    // MBIST_MAP of a fault list such as u_meta.g_bank[2]:44,u_data.g_bank[3].g_lane[3]:77, or -1
+    function automatic longint fault_map(string list);
+        longint map;
+        int     start;
+        map = 0;
+        start = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                string item;
+                int    map_bit;
+                item = list.substr(start, i - 1);
+                for (int k = 0; k < item.len(); k++)
+                    if (item[k] == ":") begin
+                        item = item.substr(0, k - 1);
+                        break;
+                    end
+                map_bit = fault_bit(item);
+                if (map_bit < 0)
+                    return -1;
+                map[map_bit] = 1'b1;
+                start = i + 1;
+            end
+        end
+        return map;
+    endfunction
+
+    // March C- on every macro, with or without injected faults
     task automatic test_mbist(bit with_fault);
-        string       fault_name;
-        int          expect_bit;
+        string       fault_list;
+        longint      expect_map;
         int          start;
         int          took;
         logic [31:0] value;
         int          id;
 
-        expect_bit = -1;
+        expect_map = -1;
         if (with_fault) begin
-            if (!$value$plusargs("mbist_fault=%s", fault_name))
-                fail("mbist_fault: no +mbist_fault=NAME given");
-            expect_bit = fault_bit(fault_name);
-            if (expect_bit < 0)
-                fail($sformatf("mbist_fault: no MBIST_MAP bit for %s", fault_name));
+            if (!$value$plusargs("mbist_fault=%s", fault_list))
+                fail("mbist_fault: no +mbist_fault=NAME[:BIT],... given");
+            expect_map = fault_map(fault_list);
+            if (expect_map < 0)
+                fail($sformatf("mbist_fault: no MBIST_MAP bit for a macro of %s", fault_list));
         end
         start_bench();
         reg_expect(REG_MBIST, 0, "mbist before the test");
@@ -297,8 +323,8 @@
                 if (!mbist_fail)
                     fail("mbist_fail low with a faulty macro");
                 reg_expect(REG_MBIST, 3, "mbist with fault: MBIST");
-                if (expect_bit >= 0)
-                    reg_expect(REG_MBIST_MAP, 32'(1) << expect_bit, "mbist with fault: MBIST_MAP");
+                if (expect_map >= 0)
+                    reg_expect(REG_MBIST_MAP, 32'(expect_map), "mbist with fault: MBIST_MAP");
             end else begin
                 if (mbist_fail)
                     fail("mbist_fail high on good macros");
@@ -323,7 +349,68 @@
             host.limit = host.sent + 200;
             host.run = 1;
             end_checks("after mbist");
+        end else begin
+            fault_traffic(fault_list);
         end
+    endtask
+
+    // The faulty rows stay in use after the test. A stuck tag bit in row 5 of metadata bank b must
+    // show in every status of slot {b[1], 5, b[0]}, the slot that Memories and banks puts in that
+    // row, and in no other. Entry bits under a data fault are kept at 0 so that they do not show.
+    task automatic fault_traffic(string list);
+        int start;
+        bit followed;
+        start = 0;
+        followed = 1;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                string item;
+                int    stuck;
+                int    bank;
+                int    lane;
+                item = list.substr(start, i - 1);
+                stuck = 0;
+                for (int k = 0; k < item.len(); k++)
+                    if (item[k] == ":") begin
+                        stuck = item.substr(k + 1, item.len() - 1).atoi();
+                        item = item.substr(0, k - 1);
+                        break;
+                    end
+                if ($sscanf(item, "u_data.g_bank[%d].g_lane[%d]", bank, lane) == 2) begin
+                    model.sqe_zero[256 * (lane / 2) + 128 * (lane % 2) + stuck] = 1'b1;
+                end else if ($sscanf(item, "u_meta.g_bank[%d]", bank) == 1 && stuck >= 29 && stuck <= 44 &&
+                             model.fault_slot < 0) begin
+                    model.fault_slot = (bank / 2) * 512 + 5 * 2 + bank % 2;
+                    model.fault_tag_bit = 16'(1) << (stuck - 29);
+                end else begin
+                    fail($sformatf("mbist_fault: traffic cannot follow the fault %s, only data faults and one metadata tag bit (29 to 44)",
+                        list.substr(start, i - 1)));
+                    followed = 0;
+                end
+                start = i + 1;
+            end
+        end
+        if (model.fault_slot < 0) begin
+            fail("mbist_fault: no metadata fault in the tag field to follow in traffic");
+            followed = 0;
+        end
+
+        // side B, so that the commands cycle through half 1
+        if (followed) begin
+            nexus_default(8);
+            traffic_defaults();
+            host.nexus_pool.delete();
+            for (int n = 1; n < 8; n += 2)
+                host.nexus_pool.push_back(n);
+            host.limit = host.sent + 800;
+            host.run = 1;
+            end_checks("after mbist with faults");
+            if (model.fault_statuses == 0)
+                fail($sformatf("mbist_fault: no status came from slot %0d, whose metadata row is faulty", model.fault_slot));
+        end
+        model.fault_slot = -1;
+        model.fault_tag_bit = '0;
+        model.sqe_zero = '0;
     endtask
 
     // path loss, holds, retry limit, stale and late completions
@@ -535,7 +622,74 @@
         expect_outcome(list, 0, 0, 8'h02, "drive 25");
         expect_outcome(extra, 0, 0, 8'h02, "drive 30");
 
+        failover_path_flapping();
+        failover_timeout_zero();
         end_checks("failover");
+    endtask
+
+    // A change of path_up restarts the scan at slot 0, and the scan looks at one group of 32 slots
+    // per cycle. With a change in every cycle it never gets past the first group, so commands on
+    // later slots must not time out while it lasts, however long they wait.
+    task automatic failover_path_flapping();
+        serial_list_t list;
+        int           timeout_cycles;
+        int           checked;
+        timeout_cycles = 300;
+        set_config(0, timeout_cycles, 3000, 3);
+        list = send(0, 40);
+        set_policy(0, list, POLICY_HOLD);
+        wait_all_received(list, 0, 2000, "path flapping");
+
+        // path B of drive 23 toggles, which no command in flight uses
+        path_flap[47] = 1'b1;
+        model.set_path(path_value ^ path_flap);
+        wait_cycles(4 * timeout_cycles);
+        checked = 0;
+        foreach (list[i]) begin
+            host_command c;
+            c = model.commands[list[i]];
+            if (c.slot < 32)
+                continue;
+            checked++;
+            if (c.done || c.copies != 1)
+                fail($sformatf("path flapping: command %0d on slot %0d acted on while the scan restarts every cycle", c.serial, c.slot));
+        end
+        if (checked < 8)
+            fail($sformatf("path flapping: only %0d commands outside the first group", checked));
+        path_flap = '0;
+        model.set_path(path_value);
+
+        // once the paths are steady the scan moves them to B
+        wait_done(list, 3 * model.scan_pass_cycles(), "after path flapping");
+        expect_outcome(list, 1, 1, -1, "after path flapping");
+        ctrl[0].release_held();
+        wait_quiet(3000, "after path flapping");
+        check_drops("after path flapping");
+    endtask
+
+    // TIMEOUT 0 reissues at every scan visit. A pass looks at each of the LOG_DEPTH / 32 groups, at
+    // least one cycle each, so two reissued copies of one command are at least that far apart.
+    task automatic failover_timeout_zero();
+        serial_list_t list;
+        host_command  c;
+        set_config(0, 0, 3000, 3);
+        list = send(2, 1);
+        set_policy(0, list, POLICY_HOLD);
+        set_policy(1, list, POLICY_HOLD);
+        wait_done(list, 4000, "TIMEOUT 0");
+        expect_outcome(list, -1, -1, 8'h00, "TIMEOUT 0");
+        c = model.commands[list[0]];
+        if (c.t_copies.size() < 3)
+            fail($sformatf("TIMEOUT 0: %0d copies of command %0d, at least two reissues expected", c.t_copies.size(), c.serial));
+        for (int i = 2; i < c.t_copies.size(); i++)
+            if (c.t_copies[i] - c.t_copies[i - 1] < LOG_DEPTH / 32)
+                fail($sformatf("TIMEOUT 0: reissues of command %0d sent %0d cycles apart, a scan pass takes at least %0d",
+                    c.serial, c.t_copies[i] - c.t_copies[i - 1], LOG_DEPTH / 32));
+        ctrl[0].release_held();
+        ctrl[1].release_held();
+        wait_quiet(3000, "TIMEOUT 0");
+        check_drops("TIMEOUT 0");
+        set_config(0, 600, 3000, 3);
     endtask
 
     // credits, status back-pressure, completion bursts, full queues, deep one-side traffic
@@ -804,29 +958,106 @@
             fail($sformatf("full half sweep: command %0d took slot %0d, slot %0d was the only free one of half 0", more[0], slot_of(more[0]), s));
         fill.push_back(more[0]);
         sweep_full_half(fill);
+        sweep_scattered(fill);
+        two_free_in_one_group(fill);
     endtask
 
     task automatic sweep_full_half(ref serial_list_t fill);
         int count;
         count = fill.size();
         for (int i = 0; i < count; i++) begin
-            serial_list_t held;
-            serial_list_t one;
-            int           freed;
-            held.push_back(fill[i]);
-            freed = slot_of(fill[i]);
-            ctrl[0].release_command(fill[i]);
-            wait_done(held, 1000, "full half sweep, release");
-            one = send(0, 1);
-            set_policy(0, one, POLICY_HOLD);
-            wait_all_received(one, 0, 1000, "full half sweep");
-            if (slot_of(one[0]) != freed) begin
-                fail($sformatf("full half sweep: command %0d took slot %0d, slot %0d was the only free one of half 0",
-                    one[0], slot_of(one[0]), freed));
+            refill_one(fill, fill[i], "full half sweep");
+            if (errors > 0)
                 break;
-            end
-            fill.push_back(one[0]);
         end
+    endtask
+
+    // Search position of a slot of half 0. Slot bits 0 and 1 change places, which is its own inverse.
+    function automatic int search_position(int s);
+        return (s & ~3) | ((s & 1) << 1) | ((s >> 1) & 1);
+    endfunction
+
+    // held commands of the full half 0 by search position, -1 where none was found
+    function automatic void held_by_position(serial_list_t fill, ref int by_position [LOG_DEPTH / 2]);
+        foreach (by_position[p])
+            by_position[p] = -1;
+        foreach (fill[i]) begin
+            host_command c;
+            c = model.commands[fill[i]];
+            if (!c.done && !c.lost && c.slot >= 0 && c.slot < 512)
+                by_position[search_position(c.slot)] = fill[i];
+        end
+    endfunction
+
+    // free one held slot of the full half 0 and check that the next command for A takes it
+    task automatic refill_one(ref serial_list_t fill, input int serial, string what);
+        serial_list_t held;
+        serial_list_t one;
+        int           freed;
+        held.push_back(serial);
+        freed = slot_of(serial);
+        ctrl[0].release_command(serial);
+        wait_done(held, 1000, {what, ", release"});
+        one = send(0, 1);
+        set_policy(0, one, POLICY_HOLD);
+        wait_all_received(one, 0, 1000, what);
+        if (slot_of(one[0]) != freed)
+            fail($sformatf("%s: command %0d took slot %0d, slot %0d was the only free one of half 0", what, one[0], slot_of(one[0]), freed));
+        fill.push_back(one[0]);
+    endtask
+
+    // Every slot of the full half freed again, in steps of 37 search positions. Each one then lies
+    // in another group than the slot taken before it, at every offset of its group.
+    task automatic sweep_scattered(ref serial_list_t fill);
+        int by_position [LOG_DEPTH / 2];
+        int missing;
+        held_by_position(fill, by_position);
+        missing = 0;
+        for (int k = 0; k < LOG_DEPTH / 2; k++) begin
+            int p;
+            p = (k * 37) % (LOG_DEPTH / 2);
+            if (by_position[p] < 0) begin
+                missing++;
+                continue;
+            end
+            refill_one(fill, by_position[p], "scattered sweep");
+            if (errors > 0)
+                break;
+        end
+        if (missing > 0)
+            fail($sformatf("scattered sweep: %0d slots of half 0 held by no command", missing));
+    endtask
+
+    // Two free slots in one group, the higher freed first. The allocator offers the higher one with
+    // the lower as its successor, and the search then runs inside the group below the reserved slot.
+    task automatic two_free_in_one_group(ref serial_list_t fill);
+        int           by_position [LOG_DEPTH / 2];
+        serial_list_t held;
+        serial_list_t two;
+        int           low;
+        int           high;
+        held_by_position(fill, by_position);
+        low = 5 * 32 + 5;
+        high = 5 * 32 + 20;
+        if (by_position[low] < 0 || by_position[high] < 0) begin
+            fail("two free slots in one group: half 0 is not full");
+            return;
+        end
+        held.push_back(by_position[high]);
+        ctrl[0].release_command(by_position[high]);
+        wait_done(held, 1000, "two free slots in one group");
+        held.push_back(by_position[low]);
+        ctrl[0].release_command(by_position[low]);
+        wait_done(held, 1000, "two free slots in one group");
+        two = send(0, 2);
+        set_policy(0, two, POLICY_HOLD);
+        wait_all_received(two, 0, 1000, "two free slots in one group");
+        if (!((slot_of(two[0]) == slot_of(held[0]) && slot_of(two[1]) == slot_of(held[1])) ||
+              (slot_of(two[0]) == slot_of(held[1]) && slot_of(two[1]) == slot_of(held[0]))))
+            fail($sformatf("two free slots in one group: commands took slots %0d and %0d, slots %0d and %0d were free",
+                slot_of(two[0]), slot_of(two[1]), slot_of(held[0]), slot_of(held[1])));
+        fill.push_back(two[0]);
+        fill.push_back(two[1]);
     endtask
 
     // Counterexample 2: error at the retry limit with the reissued copy still queued on B; its bit
@@ -1220,8 +1451,37 @@
         wait_quiet(3000, "shared bank");
         check_drops("shared bank");
 
+        race_two_pushes();
         race_model_cases();
         end_checks("race");
+    endtask
+
+    // Queue A takes an ingress push and a reissue in one cycle: 300 commands held on B fail over to
+    // A one by one while new commands for both sides arrive at the full rate. Without other users
+    // of its bank an allocation is granted in even cycles, and the sequencer only in odd ones. The
+    // duplicates on A keep matcher A in banks 0 and 1 and move some allocations by a cycle, so
+    // that the two pushes meet some 60 times, at every position of the queue.
+    task automatic race_two_pushes();
+        serial_list_t list;
+        set_config(0, 16'hF000, 200, 3);
+        traffic_defaults();
+        list = send(1, 300);
+        set_policy(1, list, POLICY_HOLD);
+        wait_all_received(list, 1, 3000, "two pushes");
+        ctrl[0].percent_duplicate = 100;
+        host.limit = host.sent + 2000;
+        host.run = 1;
+        wait_cycles(100);
+        path_drive(1, 1, 0);
+        wait_done(list, 20000, "two pushes");
+        expect_outcome(list, 1, 1, -1, "two pushes");
+        host.run = 0;
+        wait_quiet(20000, "two pushes");
+        path_drive(1, 1, 1);
+        ctrl[1].release_held();
+        wait_quiet(3000, "two pushes");
+        check_drops("two pushes");
+        traffic_defaults();
     endtask
 
     // rst_n alone in traffic, the link-reset handshake, and a reset inside an AXI transfer

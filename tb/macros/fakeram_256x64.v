@@ -18,12 +18,21 @@ module fakeram_256x64 (
     reg [63:0] mem [0:255];
 
     // fault injection for the BIST fault run
+    // +mbist_fault=NAME[:BIT][,NAME[:BIT]...] sticks BIT (0 if not given) of row 5 at 0 in every
+    // macro whose instance path contains NAME.
     reg             fault;
+    integer         fault_bit;
+    reg [8*256-1:0] fault_list;
     reg [8*64-1:0]  fault_name;
     reg [8*256-1:0] instance_name;
+    integer         list_length;
+    integer         position;
+    integer         item_bit;
+    reg             in_bit;
+    reg [7:0]       character;
     wire [63:0]     fault_mask;
 
-    assign fault_mask = (fault && addr_in == 8'd5) ? {{63{1'b1}}, 1'b0} : {64{1'b1}};
+    assign fault_mask = (fault && addr_in == 8'd5) ? ~({{63{1'b0}}, 1'b1} << fault_bit) : {64{1'b1}};
 
     // Strings are right-aligned in the vectors, so a match is searched from the low bytes up.
     function contains;
@@ -62,15 +71,43 @@ module fakeram_256x64 (
         end
     endfunction
 
+    // The list is read from its first character, the highest nonzero byte.
     initial begin
         fault = 1'b0;
-        fault_name = 0;
+        fault_bit = 0;
+        fault_list = 0;
         instance_name = 0;
-        if ($value$plusargs("mbist_fault=%s", fault_name)) begin
+        if ($value$plusargs("mbist_fault=%s", fault_list)) begin
             $sformat(instance_name, "%m");
-            fault = contains(instance_name, fault_name);
+            list_length = 0;
+            for (position = 0; position < 256; position = position + 1) begin
+                if (fault_list[8*position +: 8] != 8'd0) begin
+                    list_length = position + 1;
+                end
+            end
+            fault_name = 0;
+            item_bit = 0;
+            in_bit = 1'b0;
+            for (position = list_length - 1; position >= -1; position = position - 1) begin
+                character = (position >= 0) ? fault_list[8*position +: 8] : ",";
+                if (character == ",") begin
+                    if (contains(instance_name, fault_name)) begin
+                        fault = 1'b1;
+                        fault_bit = item_bit;
+                    end
+                    fault_name = 0;
+                    item_bit = 0;
+                    in_bit = 1'b0;
+                end else if (character == ":") begin
+                    in_bit = 1'b1;
+                end else if (in_bit) begin
+                    item_bit = item_bit * 10 + (character - "0");
+                end else begin
+                    fault_name = {fault_name[8*63-1:0], character};
+                end
+            end
             if (fault) begin
-                $display("%m: bit 0 of row 5 stuck at 0");
+                $display("%m: bit %0d of row 5 stuck at 0", fault_bit);
             end
         end
     end
