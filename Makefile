@@ -201,8 +201,8 @@ check-floorplan-cases: $(PNR)/4_place.odb
 	@echo "wrong_layer: check failed as it must"; grep '^FAIL' $(PNR)/cases/wrong_layer.check
 
 # The project's own checks on the final layout, beside the sign-off command
--include scripts/sim.mk
--include scripts/metrics.mk
+include scripts/sim.mk
+include scripts/metrics.mk
 
 # Models, bench and early sign-off
 model:
@@ -212,7 +212,7 @@ bench:
 	signoff run signoff/tickseed.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
 function:
-	signoff run signoff/tickseed.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/tickseed.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 early: $(PNR)/4_place.odb
 	signoff run signoff/tickseed.toml --early $(PNR)/4_place.odb -j $(THREADS)
