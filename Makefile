@@ -24,10 +24,11 @@ pdn: $(PNR)/3_pdn.odb
 place: $(PNR)/4_place.odb
 .PHONY: scan
 scan: $(PNR)/5_scan.odb
-.PHONY: cts groute route finish gds
+.PHONY: cts groute route eco finish gds
 cts: $(PNR)/6_cts.odb
 groute: $(PNR)/7_grt.odb
 route: $(PNR)/8_route.odb
+eco: $(PNR)/8_eco.odb
 finish: $(PNR)/final.odb
 gds: $(PNR)/final.gds
 
@@ -62,7 +63,10 @@ $(PNR)/groute.stamp: flow/groute.tcl flow/corners.tcl flow/checks.tcl flow/macro
 $(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/finish.stamp: flow/finish.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
+$(PNR)/eco.stamp: flow/eco.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(PNR)/finish.stamp: flow/finish.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(PNR)/eco.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/scan.stamp: flow/scan.tcl flow/checks.tcl flow/libraries.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/place.stamp FORCE
@@ -112,9 +116,16 @@ $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
 	  $(OPENROAD_ROUTE) flow/droute.tcl 2>&1 | tee $(PNR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
+# The last violations are repaired on the routed database, and only what changed is
+# legalised and routed again.
+$(PNR)/8_eco.odb: $(PNR)/eco.stamp $(PNR)/8_route.odb
+	INPUT_DB=$(PNR)/8_route.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FLOW) REPORT_DIR=$(PNR)/reports \
+	  $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(PNR)/8_eco.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+
 # The final database, its DEF and netlist come together from one run.
-$(PNR)/final.odb: $(PNR)/finish.stamp $(PNR)/8_route.odb
-	INPUT_DB=$(PNR)/8_route.odb OUTPUT_DB=$@.tmp OUTPUT_DEF=$(PNR)/final.def OUTPUT_NETLIST=$(PNR)/final.v \
+$(PNR)/final.odb: $(PNR)/finish.stamp $(PNR)/8_eco.odb
+	INPUT_DB=$(PNR)/8_eco.odb OUTPUT_DB=$@.tmp OUTPUT_DEF=$(PNR)/final.def OUTPUT_NETLIST=$(PNR)/final.v \
 	  SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD_ROUTE) flow/finish.tcl 2>&1 | tee $(PNR)/9_final.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@

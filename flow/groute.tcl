@@ -17,9 +17,14 @@ set_dont_use $dont_use_cells
 # Global route
 # The stage stops on any overflow, since detailed routing must not start with it. With
 # ALLOW_CONGESTION set it writes the database anyway, for study only.
-# Every layer keeps a quarter of its tracks back for the detailed router.
+# Over the macro tiers only M6 runs east-west, and the traffic across the data mover
+# band overflowed it with a quarter of every layer held back (2,031 edges at placement,
+# 839 with M5 to M7 at 0.15 and 0.1). The upper layers, whose wide pitch the detailed
+# router handles easily, give back most of their reserve, and the pin layers keep it.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+foreach {layer adjustment} {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.05 M7 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 set congestion_report $report_dir/7_congestion.rpt
 set allow {}

@@ -44,3 +44,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# The scan stage puts one lockup latch where chain 1 leaves the reg_clk flops for clk.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the reg_clk and clk parts of a scan chain"
+
+# The register file answers OKAY (00) or SLVERR (10), so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file never answers EXOKAY or DECERR"
+
+# The register file ignores WSTRB, the protection bits and the byte address bits.
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb", "axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register access is a whole 32-bit word, and protection is not checked"
+
+# Every command is exactly two beats, so ingress counts the beats.
+[[allow]]
+what = "unread_input"
+names = ["hc_last"]
+reason = "the beat position is counted, and hc_last is redundant with it"
+
+# Both resets assert asynchronously and release through their synchronizers. In shift
+# mode the resets bypass the synchronizers, and only the chains are searched there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_stage"]
+modes = ["func", "bist"]
+reason = "core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.sync_stage"]
+modes = ["func", "bist"]
+reason = "register reset synchronizer"
