@@ -112,8 +112,9 @@ specification* and *Tickseed-MPF interface*.
      - A 20 um gap without cells between the central pairs in each tier, a
        band of about 54 um over the backs and the gap, pins alternating M5
        and M7, one M5 strap pair per central macro in the band.
-     - global-route congestion map of the data mover band at the first full
-       pass, and the floorplan check in CI
+     - global route of the first full pass (run grt-1: all 21 remaining
+       overflow edges lie in the band, on M6 at x = 155 um over the
+       north-west central macro), and the floorplan check in CI
    * - R11
      - The sequencer needs the nexus table between its metadata read and
        write, and ingress used the same macro every other cycle, so either
