@@ -1191,3 +1191,19 @@ Flops by unit, counted by instance name in the synthesized netlist:
      - 102
    * - Total
      - 12,624
+
+RTL freeze
+----------
+
+The RTL is frozen at the sources of commit 359cdda, which every run of the
+first full pass used: placement, scan stitching, the clock trees and global
+routing. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, and the change's commit names it.
+
+The outline follows from the measured area once the layout is complete. After
+the clock trees (run cts-3) the standard cells, taps and macros cover
+39,004 um2, 52.91% of the present core. At 52% that asks for a core of about
+75,000 um2, or 347.7 x 215.7 um at the present 1.61:1, and a die of
+352.1 x 220.0 um with the 2.16 um margin. Routing repair will add to the cell
+area, so the outline is taken again from the routed design before it joins
+the limits.
