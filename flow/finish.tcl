@@ -10,8 +10,13 @@ file mkdir $report_dir
 
 # Fill
 # Plain filler cells in every gap of every row, no decap: a cell added after routing
-# must carry no metal beyond the rails.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# must carry no metal beyond the rails. Each threshold flavour needs fillers of its own
+# implant beside it.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_macros $block
