@@ -6,7 +6,7 @@ patience = 4
 related_clocks = [["clk", "reg_clk"]]
 
 [files]
-synth = "build/synth/tickseed.v"
+synth = "build/synth/results/asap7/tickseed/base/1_2_yosys.v"
 odb = "build/pnr/final.odb"
 gds = "build/pnr/final.gds"
 
