@@ -40,5 +40,19 @@ The stage stops on any overflow, so detailed routing was not started. An increme
 reroute of the 128 nets through those edges from the saved database did nothing, because
 the router's usage map is not kept in the database (``GRT-0009 rerouting 0 nets``).
 
-A second run with M2 at 0.1 and M4 at 0.05 gives the spine more of its east-west tracks,
-so that traffic can leave the tier. Its result is recorded in runs.csv.
+A second run (grt-2) with M2 at 0.1 and M4 at 0.05 gave the spine more of its east-west
+tracks, so that traffic could leave the tier. Fifty rounds took 65 minutes and left 11
+edges over by one, in the same column and tier:
+
+.. code-block:: text
+
+   M6             2032799        421236           20.72%             1 /  0 / 11
+   Total         10661482       2353900           22.08%             1 /  0 / 11
+
+The column at x = 155.04 um lies on the centre line of bank 0 lane 3, where the band's
+only M5 strap pair of that macro runs and meets the M8 mesh. The router's resource table
+shows no reduction on M6, so it does not count the stacked vias of those crossings, and
+whether they take the missing M6 tracks has not been checked yet. Nothing else sets that
+column apart from its neighbours, which carry the same traffic without overflow. The
+south tier's central macro column, which has the same straps but no nexus traffic
+through its tier, shows none. Detailed routing has still not been started.

@@ -11,3 +11,4 @@ cts-2,scan-1,clock tree,flow,,,,,,,,"macro gates hung on tree nets: ICGx1 took 2
 cts-3,scan-1,clock tree,flow,-38.6,-27411.6,-30.7,,,52.91,,"macro clocks 49-59 ps ahead at FF, reg_clk within 15 ps; 1,618 hold buffers; worst setup at the ICG enables"
 grt-0,cts-3,global route,,,,,,,,,"quarter of every layer held back, clock nets with double spacing: stopped after 20 of 50 rounds in 45 minutes"
 grt-1,cts-3 with the stage of this commit,global route,,,,,21,,,,"M6 at 0, M2/M4 at 0.15/0.1, no clock NDR: 21 edges over by one, all on M6 at x = 155 um over bank 0 lane 3; 77 minutes"
+grt-2,cts-3 with the stage of 2f7a529,global route,,,,,11,,,,"M2/M4 at 0.1/0.05: 11 edges over by one, all on M6 in the same column at x = 155 um over bank 0 lane 3; 65 minutes"

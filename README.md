@@ -9,11 +9,11 @@ times out. It is one flat block in ASAP7 at 850 MHz, with MBIST on every macro a
 ![Placement of the full netlist (run place-3)](runs/place.png)
 
 The design is **not signed off**. The full-size netlist is synthesized, constrained in all three
-modes, placed, scan-stitched and given its clock trees. Global routing leaves 21 overflowing edges,
-all in the data mover band, so detailed routing, the GDS and a whole `signoff run` have not been
+modes, placed, scan-stitched and given its clock trees. Global routing leaves 11 overflowing edges,
+all in one column of the data mover band, so detailed routing, the GDS and a whole `signoff run` have not been
 made yet. The RTL is frozen at commit `359cdda`. Figures below come from the placement of run
-place-3 (commit `473fa17`), the clock trees of run cts-3 and the global route of run grt-1 (commit
-`2f7a529`), and the bench of the same RTL, unless the row says otherwise.
+place-3 (commit `473fa17`), the clock trees of run cts-3 and the global routes of runs grt-1 and grt-2 (commits
+`2f7a529` and `4970f86`), and the bench of the same RTL, unless the row says otherwise.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ place-3 (commit `473fa17`), the clock trees of run cts-3 and the global route of
 | Outline | about 1.6:1, long side east-west | die 349.056 x 218.16 um | place-3 |
 | SLVT share | at most 32% | 7.25% of cells | cts-3, `make metrics` |
 | Signal layers | M1 to M7, power M8 and M9 | set in the flow; global route on M2 to M7 | grt-1 |
-| Global-route overflow | none before detailed routing | 21 edges, each over by one, on M6 in the data mover band | grt-1 |
+| Global-route overflow | none before detailed routing | 11 edges, each over by one, on M6 at x = 155 um over bank 0 lane 3 (21 in grt-1) | grt-2 |
 | Static IR drop | 3% per rail | not measured yet (bump feed generated in `signoff/bumps.toml`) | open |
 | Scan chains | 16, lengths within 5% | 16 chains of 788 or 789 flops, one lockup latch | scan-1, `make metrics` |
 | Cells | planned 50,000 | 79,393 after synthesis at LOG_DEPTH 768 (planned size corrected in the specification) | synth-3 |
@@ -81,7 +81,8 @@ checks, each shown failing on a bad input.
 
 Open:
 
-- Global-route overflow: 21 edges on M6 in the data mover band (run grt-1). Detailed routing,
+- Global-route overflow: 11 edges on M6 in one column of the data mover band (runs grt-1 and
+  grt-2). Detailed routing,
   antenna repair, fill, the GDS, the ECO stage and the hand-off views have scripts and make targets
   but have not been run on this design.
 - A whole `signoff run` in every mode, IR drop, and the own checks on a routed database.
