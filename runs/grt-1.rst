@@ -4,10 +4,11 @@ Global route of the clock-tree database
 Input: the database of run cts-3, 8 threads, FastRoute with 50 rounds of rip-up at most.
 
 The first attempt kept a quarter of every layer back, as at placement, and the clock nets
-kept the tree's double-spacing rule. After 20 rounds in 45 minutes it was still going, at
-two minutes a round, and was stopped. A side run of ten rounds on 4 threads showed why
-the rounds slowed: after each ten the router drops the rule of one clock net and starts
-ten more (``GRT-0273 Disabled NDR (to reduce congestion) for net: clknet_0_clk_root``).
+kept the tree's double-spacing rule. It was stopped after 10 rounds in 28 minutes. The
+second gave M5 to M7 part of their reserve back and was stopped after 20 rounds in 34
+minutes, at two minutes a round. A side run of ten rounds on 4 threads showed why the
+rounds slowed: after each ten the router drops the rule of one clock net and starts ten
+more (``GRT-0273 Disabled NDR (to reduce congestion) for net: clknet_0_clk_root``).
 Another side run, without the rule and with M5 to M7 at 0.15 and 0.1, left 839 edges
 over after ten rounds (2,031 after five at placement), all of them horizontal and almost
 all on M6:
@@ -26,7 +27,8 @@ meets the station slices and the macro columns beside the gap. The CUGR router, 
 once on the same database, left 29,270 units of overflow and was not pursued.
 
 The stage then took the tree's rule off every clock net and set the adjustments to 0.15,
-0.2, 0.1, 0.1, 0, 0.05 on M2 to M7. Fifty rounds took 77 minutes and left 21 edges over by
+0.2, 0.1, 0.1, 0, 0.05 on M2 to M7 (run grt-1, the stage of commit 2f7a529 with M2 and M4
+at 0.15 and 0.1). Fifty rounds took 77 minutes and left 21 edges over by
 one, every one on M6 in the gcell column at x = 155.04 um over the north-west central
 macro (bank 0 lane 3), from y = 135 to 211 um:
 
