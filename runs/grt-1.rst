@@ -4,7 +4,7 @@ Global route of the clock-tree database
 Input: the database of run cts-3, 8 threads, FastRoute with 50 rounds of rip-up at most.
 
 The first attempt kept a quarter of every layer back, as at placement, and the clock nets
-kept the tree's double-spacing rule. It was stopped after 10 rounds in 28 minutes. The
+kept the tree's double-spacing rule. It was stopped after about ten rounds, some 40 minutes in. The
 second gave M5 to M7 part of their reserve back and was stopped after 20 rounds in 34
 minutes, at two minutes a round. A side run of ten rounds on 4 threads showed why the
 rounds slowed: after each ten the router drops the rule of one clock net and starts ten

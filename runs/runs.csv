@@ -9,6 +9,6 @@ scan-1,on place-3,scan stitching,func,-19.4,-61.7,,,,,,"16 chains of 788/789 flo
 cts-1,scan-1 with the stages of 2b2af31,clock tree,flow,-3609.9,,,,,52.91,,"scan_en chained by repair_design (336 buffers in series); stopped"
 cts-2,scan-1,clock tree,flow,,,,,,,,"macro gates hung on tree nets: ICGx1 took 235 ps into a macro clock pin; stopped"
 cts-3,scan-1,clock tree,flow,-38.6,-27411.6,-30.7,,,52.91,,"macro clocks 49-59 ps ahead at FF, reg_clk within 15 ps; 1,618 hold buffers; worst setup at the ICG enables"
-grt-0,cts-3,global route,,,,,,,,,"a quarter of every layer held back, clock nets with double spacing: stopped after 10 of 50 rounds in 28 minutes; then M5-M7 at 0.15/0.05/0.1: stopped after 20 rounds in 34 minutes"
+grt-0,cts-3,global route,,,,,,,,,"a quarter of every layer held back, clock nets with double spacing: stopped after about 10 of 50 rounds, some 40 minutes in; then M5-M7 at 0.15/0.05/0.1: stopped after 20 rounds in 34 minutes"
 grt-1,cts-3 with the stage of 2f7a529 at M2/M4 0.15/0.1,global route,,,,,21,,,,"M6 at 0, no clock NDR: 21 edges over by one, all on M6 at x = 155 um over bank 0 lane 3; 77 minutes"
 grt-2,cts-3 with the stage of 2f7a529,global route,,,,,11,,,,"M2/M4 at 0.1/0.05: 11 edges over by one, all on M6 in the same column at x = 155 um over bank 0 lane 3; 65 minutes"
