@@ -54,9 +54,14 @@ add_pdn_stripe -grid core -layer $mesh_vertical -width 1.6 -spacing 1.6 -pitch 6
 # Vias
 # V6 in the M5 to M8 stacks needs 0.078 um cut pitch and V8 0.114 um, wider than
 # pdngen's defaults, or the deck's via spacing rules fail.
+# A full stack under a 1.6 um M8 strap leaves a 1.5 um M6 pad, so every M5 strap
+# column lost about half of its M6 tracks to the 67 crossings. Over the macro tiers M6
+# is the only east-west layer, and global route overflowed in exactly the column of
+# the band's strap pair over bank 0 lane 3 (runs grt-1 and grt-2). Four rows of cuts
+# leave a 0.29 um pad.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers [list M5 $mesh_horizontal] -cut_pitch 0.078
+add_pdn_connect -grid core -layers [list M5 $mesh_horizontal] -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch 0.114
 
 # Macros: their M4 pins meet the M5 straps of the core grid
