@@ -1037,7 +1037,10 @@ paths inside one tree.
 
 Rails on M1 and M2 feed M5 straps, which also pick up the macros' M4 power
 pins. The main mesh is on M8 and M9, wide over both tiers, and no signal goes
-above M7. For the static IR drop each rail is fed at the chip's bumps, 50 um
+above M7. Over the macro tiers M6 is the only east-west signal layer, so the
+via stacks from M5 up to M8 have four rows of cuts each. A full stack under an
+M8 strap would leave a 1.5 um M6 pad at every crossing and take about half of
+the M6 tracks of each strap column. For the static IR drop each rail is fed at the chip's bumps, 50 um
 apart for each rail, with each bump modelled as source points on the M9
 straps under its 16 um pad. Each 256x128 macro counts 2.0 mW and each
 256x64 macro 1.2 mW on top of its Liberty power. The limit is 3% of the

@@ -11,7 +11,9 @@ times out. It is one flat block in ASAP7 at 850 MHz, with MBIST on every macro a
 The design is **not signed off**. The full-size netlist is synthesized, constrained in all three
 modes, placed, scan-stitched and given its clock trees. Global routing leaves 11 overflowing edges,
 all in one column of the data mover band, so detailed routing, the GDS and a whole `signoff run` have not been
-made yet. The RTL is frozen at commit `359cdda`. Figures below come from the placement of run
+made yet. The RTL is frozen at commit `359cdda`. The power grid of the current commit
+limits the M5-to-M8 via stacks to four rows of cuts, to give back the M6 tracks where global
+routing overflowed; no placement or route has been made with it yet. Figures below come from the placement of run
 place-3 (commit `473fa17`), the clock trees of run cts-3 and the global routes of runs grt-1 and grt-2 (commits
 `2f7a529` and `4970f86`), and the bench of the same RTL, unless the row says otherwise.
 
