@@ -53,8 +53,16 @@ edges over by one, in the same column and tier:
 
 The column at x = 155.04 um lies on the centre line of bank 0 lane 3, where the band's
 only M5 strap pair of that macro runs and meets the M8 mesh. The router's resource table
-shows no reduction on M6, so it does not count the stacked vias of those crossings, and
-whether they take the missing M6 tracks has not been checked yet. Nothing else sets that
-column apart from its neighbours, which carry the same traffic without overflow. The
-south tier's central macro column, which has the same straps but no nexus traffic
-through its tier, shows none. Detailed routing has still not been started.
+shows no reduction on M6. The grid database shows why the column is short all the same:
+each of the 67 crossings of that pair with an M8 strap is a full stack of cuts under the
+1.6 um strap, which leaves an M6 pad 1.536 um tall:
+
+.. code-block:: text
+
+   M6 box 155.457 210.992 155.511 212.528      (full stack, 20 rows of cuts)
+   M6 box 155.457 211.616 155.511 211.904      (with -max_rows 4)
+
+So about half of the column's M6 height is taken by supply pads. The grid stage now limits
+the M5-to-M8 stacks to four rows of cuts. The south tier's central macro column, with the
+same straps but no nexus traffic through its tier, showed no overflow. Detailed routing has
+still not been started, and placement and routing with the new grid have not been run.
