@@ -65,4 +65,7 @@ each of the 67 crossings of that pair with an M8 strap is a full stack of cuts u
 So about half of the column's M6 height is taken by supply pads. The grid stage now limits
 the M5-to-M8 stacks to four rows of cuts. The south tier's central macro column, with the
 same straps but no nexus traffic through its tier, showed no overflow. Detailed routing has
-still not been started, and placement and routing with the new grid have not been run.
+still not been started. With the new grid (commit 9315881, a CI run in a clean clone) the
+placement stage's five-round estimate fell from 2,031 overflow edges to 519, and placed
+setup closed (WNS 0.0 ps against -13.1 ps); the clock trees and global route have not been
+run on it yet.

@@ -12,3 +12,4 @@ cts-3,scan-1,clock tree,flow,-38.6,-27411.6,-30.7,,,52.91,,"macro clocks 49-59 p
 grt-0,cts-3,global route,,,,,,,,,"a quarter of every layer held back, clock nets with double spacing: stopped after about 10 of 50 rounds, some 40 minutes in; then M5-M7 at 0.15/0.05/0.1: stopped after 20 rounds in 34 minutes"
 grt-1,cts-3 with the stage of 2f7a529 at M2/M4 0.15/0.1,global route,,,,,21,,,,"M6 at 0, no clock NDR: 21 edges over by one, all on M6 at x = 155 um over bank 0 lane 3; 77 minutes"
 grt-2,cts-3 with the stage of 2f7a529,global route,,,,,11,,,,"M2/M4 at 0.1/0.05: 11 edges over by one, all on M6 in the same column at x = 155 um over bank 0 lane 3; 65 minutes"
+place-4,9315881 (four-row via stacks),placement,func,0.0,0.0,,519,,52.04,11340.8,"CI run in a clean clone; the placement stage's five-round global-route estimate fell from 2,031 (place-3) to 519 edges"

@@ -13,7 +13,9 @@ modes, placed, scan-stitched and given its clock trees. Global routing leaves 11
 all in one column of the data mover band, so detailed routing, the GDS and a whole `signoff run` have not been
 made yet. The RTL is frozen at commit `359cdda`. The power grid of the current commit
 limits the M5-to-M8 via stacks to four rows of cuts, to give back the M6 tracks where global
-routing overflowed; no placement or route has been made with it yet. Figures below come from the placement of run
+routing overflowed. With it the placement stage's five-round routing estimate fell from 2,031 to
+519 overflow edges and placed setup closed (WNS 0.0 ps, run place-4 in a CI run of commit
+`9315881`); the clock trees and global route have not been run on it yet. Figures below come from the placement of run
 place-3 (commit `473fa17`), the clock trees of run cts-3 and the global routes of runs grt-1 and grt-2 (commits
 `2f7a529` and `4970f86`), and the bench of the same RTL, unless the row says otherwise.
 
@@ -66,7 +68,7 @@ protocol models. Put `build/` on a disk with room for about 10 GB.
 | `make model` | the two Murphi models (outside CI) |
 | `make bench` | `signoff run --only lock,design,bench` |
 
-`make ci` took 33 minutes in a clean clone of commit 6eafee9, with 4 threads for each tool run. The
+`make ci` took 29 minutes in a clean clone of commit 9315881, with 4 threads for each tool run. The
 stages from the clock tree on use 8 threads and are not part of CI.
 
 The specification is *Tickseed-MPF specification* (doc/spec.rst), the ports and registers are in
