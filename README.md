@@ -15,7 +15,9 @@ made yet. The RTL is frozen at commit `359cdda`. The power grid of the current c
 limits the M5-to-M8 via stacks to four rows of cuts, to give back the M6 tracks where global
 routing overflowed. With it the placement stage's five-round routing estimate fell from 2,031 to
 519 overflow edges and placed setup closed (WNS 0.0 ps, run place-4 in a CI run of commit
-`9315881`); the clock trees and global route have not been run on it yet. Figures below come from the placement of run
+`9315881`). The clock trees on it (run cts-4) gave the same advances and matching as cts-3,
+with setup at -39.1 ps and hold at +8.1 ps on placement parasitics; global routing has not been
+run on it yet. Figures below come from the placement of run
 place-3 (commit `473fa17`), the clock trees of run cts-3 and the global routes of runs grt-1 and grt-2 (commits
 `2f7a529` and `4970f86`), and the bench of the same RTL, unless the row says otherwise.
 
