@@ -18,8 +18,8 @@ routing overflowed. With it the placement stage's five-round routing estimate fe
 `9315881`). The clock trees on it (run cts-4) gave the same advances and matching as cts-3,
 with setup at -39.1 ps and hold at +8.1 ps on placement parasitics; global routing has not been
 run on it yet. Figures below come from the placement of run
-place-3 (commit `473fa17`), the clock trees of run cts-3 and the global routes of runs grt-1 and grt-2 (commits
-`2f7a529` and `4970f86`), and the bench of the same RTL, unless the row says otherwise.
+place-3 (commit `473fa17`), the clock trees of run cts-3 and the global routes of runs grt-1 and grt-2 (the stage of
+commit `2f7a529`, grt-1 with M2 and M4 at 0.15 and 0.1), and the bench of the same RTL, unless the row says otherwise.
 
 ## Targets and results
 
