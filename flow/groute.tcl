@@ -34,7 +34,19 @@ foreach net [$block getNets] {
 }
 pin_access
 set congestion_report $report_dir/7_congestion.rpt
-global_route -congestion_report_file $congestion_report -verbose -allow_congestion
+file delete -force $congestion_report
+tee -variable route_log "global_route -congestion_report_file $congestion_report -verbose -allow_congestion"
+
+# Overflow from the router's final congestion table
+# The router writes the edge report only when something overflows, so the total is read
+# from the last Total row of its own table, and a run without that row stops here.
+set total_overflow ""
+foreach line [split $route_log "\n"] {
+  regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total_overflow
+}
+if {$total_overflow eq ""} {
+  error "no final congestion table in the global route log"
+}
 
 # Congestion in the data mover band
 # The band crosses the spine north to south over the central macros and the gap, and
@@ -42,22 +54,27 @@ global_route -congestion_report_file $congestion_report -verbose -allow_congesti
 set roles [macro_roles]
 lassign [dm_band $roles] band_x0 band_x1
 set band_overflow 0
-set total_overflow 0
-set report [open $congestion_report]
-set overflow 0
-while {[gets $report line] >= 0} {
-  if {[regexp {overflow:(\d+)} $line -> overflow]} {
-    continue
+set edge_overflow 0
+if {$total_overflow > 0} {
+  if {![file exists $congestion_report]} {
+    error "global route overflows on $total_overflow edges but wrote no edge report"
   }
-  if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
-    incr total_overflow $overflow
-    set xc [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
-    if {$xc >= $band_x0 && $xc <= $band_x1} {
-      incr band_overflow $overflow
+  set report [open $congestion_report]
+  set overflow 0
+  while {[gets $report line] >= 0} {
+    if {[regexp {overflow:(\d+)} $line -> overflow]} {
+      continue
+    }
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      incr edge_overflow $overflow
+      set xc [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
+      if {$xc >= $band_x0 && $xc <= $band_x1} {
+        incr band_overflow $overflow
+      }
     }
   }
+  close $report
 }
-close $report
 set summary [open $report_dir/7_band.rpt w]
 puts $summary [format "data mover band %.1f to %.1f um: overflow %d of %d" \
   [ord::dbu_to_microns $band_x0] [ord::dbu_to_microns $band_x1] $band_overflow $total_overflow]

@@ -14,3 +14,4 @@ grt-1,cts-3 with the stage of 2f7a529 at M2/M4 0.15/0.1,global route,,,,,21,,,,"
 grt-2,cts-3 with the stage of 2f7a529,global route,,,,,11,,,,"M2/M4 at 0.1/0.05: 11 edges over by one, all on M6 in the same column at x = 155 um over bank 0 lane 3; 65 minutes"
 place-4,9315881 (four-row via stacks),placement,func,0.0,0.0,,519,,52.04,11340.8,"CI run in a clean clone; the placement stage's five-round global-route estimate fell from 2,031 (place-3) to 519 edges"
 cts-4,place-4 on commit 90643c0,clock tree,flow,-39.1,-58899.5,8.1,,,,,"macro clocks 49.4-59.0 ps ahead at FF, reg_clk within 13 ps at SS; 1,668 hold buffers; placement parasitics, scan_en free"
+grt-3,cts-4 with the stage of this commit,global route,flow,-19.2,-115.8,-1.6,0,,,,"five rounds, 75 s of routing, 0 overflow (0 in the data mover band); the worst setup paths all start at scan_en, which the sign-off modes hold constant"
