@@ -10,10 +10,8 @@ if {![grt::have_routes]} {
   error "the database has no global routes"
 }
 
-lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $report_dir/8_route_drc.rpt -output_maze $report_dir/8_maze.log \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $report_dir/8_antennas.rpt
 

@@ -72,9 +72,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
 global_connect
 check_placement -verbose
 check_supplies $block
