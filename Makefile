@@ -16,6 +16,8 @@ SDC_FLOW ?= constraints/flow.sdc
 # The stages from the clock tree on run outside CI, on 8 threads.
 ROUTE_THREADS := 8
 OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -no_init -exit
+# Detailed routing runs alone and its first rounds keep every core busy.
+DROUTE_THREADS := 14
 
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-cases model bench early ci FORCE
 
@@ -113,7 +115,7 @@ $(PNR)/7_grt.odb: $(PNR)/groute.stamp $(PNR)/6_cts.odb
 
 $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
 	INPUT_DB=$(PNR)/7_grt.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports \
-	  $(OPENROAD_ROUTE) flow/droute.tcl 2>&1 | tee $(PNR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
+	  openroad -threads $(DROUTE_THREADS) -no_init -exit flow/droute.tcl 2>&1 | tee $(PNR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
 # The last violations are repaired on the routed database, and only what changed is

@@ -72,7 +72,9 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
-detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
+# Three rounds of repair serve the new wires. More would go on working the cluster of
+# markers that detailed routing leaves beside bank 0 lane 3's pins.
+detailed_route -output_drc $report_dir/8_eco_drc.rpt -droute_end_iter 3 -verbose 1
 global_connect
 check_placement -verbose
 check_supplies $block
