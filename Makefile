@@ -126,8 +126,11 @@ $(PNR)/8_eco.odb: $(PNR)/eco.stamp $(PNR)/8_route.odb
 	mv $@.tmp $@
 
 # The final database, its DEF and netlist come together from one run.
-$(PNR)/final.odb: $(PNR)/finish.stamp $(PNR)/8_eco.odb
-	INPUT_DB=$(PNR)/8_eco.odb OUTPUT_DB=$@.tmp OUTPUT_DEF=$(PNR)/final.def OUTPUT_NETLIST=$(PNR)/final.v \
+# FINISH_INPUT=$(PNR)/8_route.odb finishes the routed database without the ECO, which
+# the first full pass needed because the ECO's routing did not converge.
+FINISH_INPUT ?= $(PNR)/8_eco.odb
+$(PNR)/final.odb: $(PNR)/finish.stamp $(FINISH_INPUT)
+	INPUT_DB=$(FINISH_INPUT) OUTPUT_DB=$@.tmp OUTPUT_DEF=$(PNR)/final.def OUTPUT_NETLIST=$(PNR)/final.v \
 	  SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD_ROUTE) flow/finish.tcl 2>&1 | tee $(PNR)/9_final.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
@@ -181,11 +184,16 @@ $(VIEWS)/tickseed_%.lib: flow/views.tcl $(PNR)/final.odb
 # The whole sign-off run on the final layout, then the project's own checks of what it
 # does not measure. The own checks run even when sign-off fails, and either failure
 # fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The own checks run beside the sign-off run, whose log is shown when it ends.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_THREADS := 8
 .PHONY: signoff own-checks
 signoff: $(PNR)/final.gds $(PNR)/bumps.toml views
-	signoff run signoff/tickseed.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
-	  verdict=$$?; $(MAKE) own-checks; own=$$?; \
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/tickseed.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
+	  $(MAKE) own-checks; own=$$?; \
+	  wait $$run; verdict=$$?; cat $(SIGNOFF_OUT).log; \
 	  test $$verdict -eq 0 -a $$own -eq 0
 
 own-checks: scan-shift xprop-reset metrics

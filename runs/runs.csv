@@ -15,3 +15,5 @@ grt-2,cts-3 with the stage of 2f7a529,global route,,,,,11,,,,"M2/M4 at 0.1/0.05:
 place-4,9315881 (four-row via stacks),placement,func,0.0,0.0,,519,,52.04,11340.8,"CI run in a clean clone; the placement stage's five-round global-route estimate fell from 2,031 (place-3) to 519 edges"
 cts-4,place-4 on commit 90643c0,clock tree,flow,-39.1,-58899.5,8.1,,,,,"macro clocks 49.4-59.0 ps ahead at FF, reg_clk within 13 ps at SS; 1,668 hold buffers; placement parasitics, scan_en free"
 grt-3,cts-4 with the stage of this commit,global route,flow,-19.2,-115.8,-1.6,0,,,,"five rounds, 75 s of routing, 0 overflow (0 in the data mover band); the worst setup paths all start at scan_en, which the sign-off modes hold constant"
+route-1,grt-3 with the stage of 5f544c0,detailed route,,,,,,997,,,"ten rounds on 14 threads in 89 minutes; 880 of the markers in one 20 um box of the south data mover station at x = 144 um, y = 88 um"
+eco-1,route-1,ECO,flow,137.2,0.0,-70.3,,,,,"extracted parasitics; hold repair to -14.3 ps with 203 cells; the touched-net route counted 1.8 million markers and was stopped, so the pass was finished without the ECO"
