@@ -208,6 +208,7 @@ module tickseed_tb;
     int           reg_fall = NEVER;
     int           reg_rise = NEVER;
     bit           core_in_reset;
+    bit           core_started;
 
     // The reset acts at the 3rd edge after the pin falls and ends at the 5th after it rises. A value
     // sampled at edge k was set at edge k - 1, so the sampled window is one edge later.
@@ -376,9 +377,13 @@ module tickseed_tb;
         end
 
         // controllers
+        // The controllers' links start with the first core reset. Before it acts, at the 3rd
+        // edge after rst_n falls, the submission outputs come from the flops' power-up state.
+        if (core_window(cycle))
+            core_started = 1;
         ctrl[0].judge = judge && !garbage;
         ctrl[1].judge = judge && !garbage;
-        if (!garbage) begin
+        if (!garbage && core_started) begin
             ctrl[0].tick(sqa_init, core_window(cycle + 1), sqa_valid, sqa_data, sqa_last, sqa_drive, cqa_ready,
                          accepted[0], accepted_data[0], accepted_command[0]);
             ctrl[1].tick(sqb_init, core_window(cycle + 1), sqb_valid, sqb_data, sqb_last, sqb_drive, cqb_ready,
