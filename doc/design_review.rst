@@ -112,9 +112,12 @@ specification* and *Tickseed-MPF interface*.
      - A 20 um gap without cells between the central pairs in each tier, a
        band of about 54 um over the backs and the gap, pins alternating M5
        and M7, one M5 strap pair per central macro in the band.
-     - global route of the first full pass (run grt-1: all 21 remaining
-       overflow edges lie in the band, on M6 at x = 155 um over the
-       north-west central macro), and the floorplan check in CI
+     - global route of the first full pass (runs grt-1 and grt-2 overflowed
+       on M6 in the band over the north-west central macro; with the power
+       grid's M5 to M8 via stacks limited to four rows, run grt-3 routes with
+       no overflow), and the floorplan check in CI. Detailed routing (run
+       route-1) still leaves a cluster of markers at the band's west edge,
+       where the south station's output stage stands, which stays open.
    * - R11
      - The sequencer needs the nexus table between its metadata read and
        write, and ingress used the same macro every other cycle, so either
@@ -132,7 +135,9 @@ specification* and *Tickseed-MPF interface*.
      - Each macro clock is gated by its access enable in the wrapper (always
        on in BIST and test), each bump is modelled as points under its pad,
        and the M8 and M9 straps are wide over the tiers.
-     - the ir check of the sign-off run at the first full pass
+     - the ir check of the first whole sign-off run (run signoff-1): 6.2%
+       on each rail against 3%, worst in the spine centre, so the finding
+       stays open
    * - R13
      - Input, macro address, check, status build, mid-die and output
        registers put a completion out in cycle 6, at the limit with no room

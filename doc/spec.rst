@@ -1203,10 +1203,11 @@ first full pass used: placement, scan stitching, the clock trees and global
 routing. From here on an RTL change needs a reason from a report, a review
 finding or a failing test, and the change's commit names it.
 
-The outline follows from the measured area once the layout is complete. After
-the clock trees (run cts-3) the standard cells, taps and macros cover
-39,004 um2, 52.91% of the present core. At 52% that asks for a core of about
-75,000 um2, or 347.7 x 215.7 um at the present 1.61:1, and a die of
-352.1 x 220.0 um with the 2.16 um margin. Routing repair will add to the cell
-area, so the outline is taken again from the routed design before it joins
-the limits.
+The outline follows from the measured area of the routed design. In the final
+database of the first full pass (run route-1, finished without the ECO) the standard
+cells cover 12,093 um2, the taps 340 um2 and the macros 26,685 um2, together
+39,118 um2 or 53.06% of the present core. At 52% that asks for a core of
+75,222 um2, which at 1.6:1 is 346.95 x 216.81 um (6,425 sites by 803 rows), and a
+die of 351.27 x 221.13 um (77,676 um2) with the 2.16 um margin. This is the outline
+that joins the limits as the goal on the die area. Hold repair on routed parasitics
+is still to come and will add some cell area.

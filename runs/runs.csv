@@ -17,3 +17,4 @@ cts-4,place-4 on commit 90643c0,clock tree,flow,-39.1,-58899.5,8.1,,,,,"macro cl
 grt-3,cts-4 with the stage of this commit,global route,flow,-19.2,-115.8,-1.6,0,,,,"five rounds, 75 s of routing, 0 overflow (0 in the data mover band); the worst setup paths all start at scan_en, which the sign-off modes hold constant"
 route-1,grt-3 with the stage of 5f544c0,detailed route,,,,,,997,,,"ten rounds on 14 threads in 89 minutes; 880 of the markers in one 20 um box of the south data mover station at x = 144 um, y = 88 um"
 eco-1,route-1,ECO,flow,137.2,0.0,-70.3,,,,,"extracted parasitics; hold repair to -14.3 ps with 203 cells; the touched-net route counted 1.8 million markers and was stopped, so the pass was finished without the ECO"
+signoff-1,route-1 finished without the ECO; sources of c81a9ac,whole sign-off,func/bist/shift,-155.9,,-14.5,,,53.06,39118.2,"SIGNOFF FAIL: drc, lvs, electrical, slack, ir, clocks and gatesim (a bench fault, fixed after the run); IR 6.21%; scan shift and reset checks pass"
