@@ -7,8 +7,11 @@ on the sources of commit c81a9ac, sign-off with 8 jobs. All three modes (func, b
 shift) at SS, TT and FF with sign-off's own extraction, and the IR feed from
 ``signoff/bumps.toml``. The verdict is SIGNOFF FAIL.
 
+The run took 62 minutes. Power with the bench's workload is 96.45 mW.
+
 Passed: lock, rebuilt, size, structure, design, bench, coverage, crossings, equiv, grid,
-placement, rtl, macros, parasitics, corners and power. The kit has no antenna rules.
+placement, rtl, macros, parasitics, corners, power, exceptions, constrained, sdc and
+goals. Mutants stays open on its earlier row (25 of 30). The kit has no antenna rules.
 
 Missed, each with a row in ``signoff/pending``:
 
@@ -23,6 +26,8 @@ Missed, each with a row in ``signoff/pending``:
                          output_setup -50.1 ps, hold/func/FF -14.5 ps, hold/bist/FF -7.5 ps,
                          removal/shift -17.8 ps at FF (reg_rst_n into its synchronizer)
    ir          0 of 2    VDD 6.21%, VSS 6.21% (limit 3), worst at x = 173 um, y = 89 um
+   clocks      21 of 24  one clock pin at 67.3 ps against 60 at TT
+   routing     4 of 33   router markers at x = 144 to 156 um, y = 87 to 105 um
 
 The gate-level failures were the bench's. The gate-level runs start every flop at one,
 and the bench judged the submission ports from the first cycle, before the first core

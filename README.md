@@ -12,7 +12,8 @@ The design is **not signed off**. The first full pass has gone from the frozen R
 `359cdda`) through synthesis, placement, scan, clock trees, global and detailed routing, fill and
 the GDS, and one whole `signoff run` in all three modes has been made on it by `make signoff`
 (run signoff-1, on the sources of commit `c81a9ac` with the final stage finishing the routed
-database without the ECO). Its verdict is SIGNOFF FAIL. Global routing now has no overflow (run
+database without the ECO). Its verdict is SIGNOFF FAIL: 20 checks passed, and gatesim, routing,
+ir, drc, lvs, slack, clocks and electrical failed, with mutants open. Global routing now has no overflow (run
 grt-3), but detailed routing was stopped after ten rounds with 997 markers, 880 of them in one
 cluster of the south data mover station (route-1). The ECO's hold repair worked, but its routing
 took the whole block as new and was stopped (eco-1). Every miss of signoff-1 is listed in
@@ -49,7 +50,8 @@ otherwise.
 | SLVT share | at most 32% | 7.32% of cells | route-1, `make metrics` |
 | Signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 | route-1 |
 | Global-route overflow | none before detailed routing | 0 (0 in the data mover band) | grt-3 |
-| Detailed-route DRC | clean | 997 router markers; sign-off DRC fails 10 rules on the windows it drew, LVS finds 82 shorts | route-1, signoff-1 |
+| Detailed-route DRC | clean | 997 router markers; sign-off's routing check fails 29 of 33 items and its DRC 10 rules on the windows it drew, LVS finds 82 shorts | route-1, signoff-1 |
+| Power at 850 MHz | reported | 96.45 mW with the bench's workload | signoff-1 |
 | Static IR drop | 3% per rail | 6.21% on VDD and VSS, worst at x = 173 um, y = 89 um | signoff-1 |
 | Scan chains | 16, lengths within 5% | 16 chains of 788 or 789 flops (0.13%), one lockup latch | route-1, `make metrics` |
 | Cells | planned 50,000 | 79,393 after synthesis at LOG_DEPTH 768 (planned size corrected in the specification); 87,657 after routing | synth-3, route-1 |
