@@ -122,7 +122,7 @@ $(PNR)/7_grt.odb: $(PNR)/groute.stamp $(PNR)/6_cts.odb
 	mv $@.tmp $@
 
 $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
-	INPUT_DB=$(PNR)/7_grt.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports \
+	INPUT_DB=$(PNR)/7_grt.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports ROUTE_STAGE=route \
 	  openroad -threads $(DROUTE_THREADS) -no_init -exit flow/droute.tcl 2>&1 | tee $(PNR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 
@@ -142,7 +142,7 @@ $(PNR)/8_1_repair.odb: $(PNR)/repair.stamp $(PNR)/8_route.odb $(PNR)/8_route.spe
 	mv $@.tmp $@
 
 $(PNR)/8_2_reroute.odb: $(PNR)/reroute.stamp $(PNR)/8_1_repair.odb
-	INPUT_DB=$(PNR)/8_1_repair.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports/reroute \
+	INPUT_DB=$(PNR)/8_1_repair.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports/reroute ROUTE_STAGE=reroute \
 	  openroad -threads $(DROUTE_THREADS) -no_init -exit flow/droute.tcl 2>&1 | tee $(PNR)/8_2_reroute.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 

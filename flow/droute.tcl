@@ -10,13 +10,25 @@ if {![grt::have_routes]} {
   error "the database has no global routes"
 }
 
-# The router stops after ten rounds of repair. On this floorplan the later rounds work
-# on one cluster at x = 144 um, y = 88 um, beside bank 0 lane 3's pins, with about 1.5
-# cores busy: round 11 took 9 minutes and removed a fifth of the 997 markers left. What
-# remains goes to sign-off's DRC and is listed there.
+# Rounds of repair by stage: the first route only feeds the ECO repair its
+# extracted parasitics, and its wires are all removed after it, so it stops once the
+# wires have their lengths (route-4: 42,792 markers after the first round, 244 after
+# the sixth, 65 of the 75 minutes in the first five). The second route after the repair
+# is the layout that is signed off and gets more rounds. On the 50% outline the later
+# rounds worked on one cluster at x = 144 um, y = 88 um, beside bank 0 lane 3's pins,
+# with about 1.5 cores busy; on the 52% outline (route-4) the markers after the sixth
+# round sat in the slot allocator's bitmaps at x = 270 to 300 um, y = 110 to 130 um.
+# What remains goes to sign-off's DRC and routing checks and is listed there.
+set droute_rounds {route 6 reroute 12}
+set stage $::env(ROUTE_STAGE)
+if {![dict exists $droute_rounds $stage]} {
+  error "no detailed-route rounds are set for stage '$stage'"
+}
+set rounds [dict get $droute_rounds $stage]
+puts "detailed route, stage $stage: $rounds rounds"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $report_dir/8_route_drc.rpt -output_maze $report_dir/8_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $rounds -verbose 1
 check_antennas -report_file $report_dir/8_antennas.rpt
 
 set unrouted 0
