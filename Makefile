@@ -42,7 +42,7 @@ gds: $(PNR)/final.gds
 # the tool, and the stamp is rewritten only when one of them changes.
 define stamp
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { openroad -version; sha256sum $(1); } > $$new; \
+	@new=$@.$$$$; { openroad -version; $(if $(2),echo '$(2)';) sha256sum $(1); } > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
@@ -64,8 +64,11 @@ $(PNR)/cts.stamp: flow/cts.tcl flow/modes.tcl flow/clocks.tcl flow/corners.tcl f
 $(PNR)/groute.stamp: flow/groute.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/cts.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
+# FIRST_ROUTE=single routes once with more rounds, for ECO_INPUT=$(PNR)/8_route.odb
+# (flow/droute.tcl); the stamp holds the stage, so a change of it routes again.
+FIRST_ROUTE ?= route
 $(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),ROUTE_STAGE=$(FIRST_ROUTE))
 
 $(PNR)/repair.stamp: flow/eco_repair.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -122,7 +125,7 @@ $(PNR)/7_grt.odb: $(PNR)/groute.stamp $(PNR)/6_cts.odb
 	mv $@.tmp $@
 
 $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
-	INPUT_DB=$(PNR)/7_grt.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports ROUTE_STAGE=route \
+	INPUT_DB=$(PNR)/7_grt.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports ROUTE_STAGE=$(FIRST_ROUTE) \
 	  openroad -threads $(DROUTE_THREADS) -no_init -exit flow/droute.tcl 2>&1 | tee $(PNR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 

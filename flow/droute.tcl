@@ -19,7 +19,10 @@ if {![grt::have_routes]} {
 # with about 1.5 cores busy; on the 52% outline (route-4) the markers after the sixth
 # round sat in the slot allocator's bitmaps at x = 270 to 300 um, y = 110 to 130 um.
 # What remains goes to sign-off's DRC and routing checks and is listed there.
-set droute_rounds {route 6 reroute 12}
+# The stage 'single' is one route taken straight to the threshold-voltage swaps, without
+# the repair and second route, where those don't fit into the time at hand; it gets ten
+# rounds (route-4: 84 markers after nine, in 83 minutes).
+set droute_rounds {route 6 reroute 12 single 10}
 set stage $::env(ROUTE_STAGE)
 if {![dict exists $droute_rounds $stage]} {
   error "no detailed-route rounds are set for stage '$stage'"

@@ -15,9 +15,14 @@ proc repair_design_every_net {args} {
 # Timing repair in BIST mode
 # With mbist_mode at 1 the collars hand the macros to the controller, and those paths
 # are timed only here. The functional repair comes first, so this one sees its result.
+# scan_en is held at 0 as in the BIST mode's constraints: with it free, the BIST repair of
+# grt-5 worked for about 20 minutes on paths that start at scan_en, which no sign-off mode
+# times at the functional period (the functional repair before it still sees them).
 proc repair_timing_bist {args} {
   set_case_analysis 1 [get_ports mbist_mode]
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing {*}$args
+  unset_case_analysis [get_ports scan_en]
   set_case_analysis 0 [get_ports mbist_mode]
 }
 
