@@ -34,3 +34,6 @@ place-6,stages of aaff432,placement,func,-20.3,-26.1,,689,,50.97,11385.4,"52% ou
 cts-6,place-6 with the stages of e3406c2,clock tree,flow,-27.0,-78.3,8.7,,,,,"clk skew 25.1 ps SS, 19.0 FF; 2,090 hold buffers with 15 ps more at dm_in; a first try at 20 ps on every path took 11,099 and was stopped"
 grt-5,cts-6 with the stage of e3406c2,global route,flow,-47.5,-43782.2,4.1,0,,,,"0 overflow (0 in the band); all 805 failing endpoints start at scan_en, which sign-off holds at 0 in func and times at 10 ns in shift (+7.4 ps with scan_en at 0, placement estimates); the BIST repair spent 20 minutes on them"
 route-4,grt-5 with the stage of e3406c2,detailed route (stopped),,,,,,84,,,"stopped in its ninth round after 83 minutes on 14 threads to end the work period; markers by round 42,792 9,272 7,547 1,104 420 244 151 101 84, against 3 left by route-3"
+place-7,"stages of 085e492, synthesis on a replaced machine",placement,func,-20.3,-26.1,,,,50.97,11385.4,"synthesis gave 79,393 cells again; the same placement figures as place-6"
+cts-7,place-7 with the stages of 085e492,clock tree,flow,-12.6,-662.6,8.7,,,,,"clk skew 25.9 ps SS, 18.9 FF; 1,861 slew and 2,090 hold buffers; macro advance 29.3 to 39.4 ps at FF on placement estimates; the BIST repair with scan_en at 0 (cts-6: -27.0 ps)"
+grt-6,cts-7 with the stage of 085e492,global route,flow,-53.0,-81870.0,6.0,0,,,,"0 overflow (0 in the band); 73 minutes, 25 of them in a setup repair of 9,030 endpoints, mostly from scan_en; func alone -32.4 ps at data bank 3 write data, bist +13.5 ps (own session, global-route estimates)"
