@@ -45,8 +45,7 @@ set_input_delay -min [expr {-$dm_in_hold_margin}] {*}[at_mean_arrival clk] [get_
 estimate_parasitics -placement
 report_clocks_summary $report_dir/6_clocks.rpt
 repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
-  -max_buffer_percent 20
+repair_timing_func $setup_margin $hold_margin 20
 repair_timing_bist -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
   -max_buffer_percent 5
 detailed_placement

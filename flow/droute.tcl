@@ -20,8 +20,9 @@ if {![grt::have_routes]} {
 # round sat in the slot allocator's bitmaps at x = 270 to 300 um, y = 110 to 130 um.
 # What remains goes to sign-off's DRC and routing checks and is listed there.
 # The stage 'single' is one route taken straight to the threshold-voltage swaps, without
-# the repair and second route, where those don't fit into the time at hand; it gets ten
-# rounds (route-4: 84 markers after nine, in 83 minutes).
+# the repair and second route, where those don't fit into the time at hand. The router
+# counts passes from 0, so an end of 10 gives eleven (route-5: 84 markers after the
+# eleventh, in 130 minutes, the last two 28 and 23 minutes on one cluster).
 set droute_rounds {route 6 reroute 12 single 10}
 set stage $::env(ROUTE_STAGE)
 if {![dict exists $droute_rounds $stage]} {

@@ -108,8 +108,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_design.rpt {*}$allow
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
-  -max_buffer_percent 20
+repair_timing_func $setup_margin $hold_margin 20
 repair_timing_bist -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
   -max_buffer_percent 5
 global_route -start_incremental

@@ -12,6 +12,20 @@ proc repair_design_every_net {args} {
   set_case_analysis 0 [get_ports {test_mode mbist_mode}]
 }
 
+# Timing repair in the functional mode
+# The flow SDC leaves scan_en free, so that hold repair sees the scan paths. Setup is
+# repaired with scan_en held at 0, as the func mode holds it: with it free, grt-6's setup
+# repair began at -139 ps on 9,030 endpoints, worked 25 minutes on paths from scan_en
+# (the worst at the clock-gate SE pins) and ended at -50 ps on them, while the func
+# mode's paths into data bank 3's write data stayed at -32.4 ps (an own session on the
+# grt-6 database). Shift mode times scan_en at 10 ns.
+proc repair_timing_func {setup_margin hold_margin max_buffer_percent} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+}
+
 # Timing repair in BIST mode
 # With mbist_mode at 1 the collars hand the macros to the controller, and those paths
 # are timed only here. The functional repair comes first, so this one sees its result.
