@@ -35,7 +35,7 @@ database, the flow's layer settings and each mode's SDC in turn; it is not part 
 flow.
 
 A second own session, after the signoff-4 run had started, read the grt-6 database
-with the flow SDC and ran the functional repair as commit after 4c0879d now writes it
+with the flow SDC and ran the functional repair as commit 8b42874 writes it
 (``repair_timing_func`` in the flow's mode procedures): setup with scan_en held at 0,
 then hold with scan_en free. On 76 failing endpoints it took the func-like setup from
 -32.4 ps to +15.1 ps in 102 seconds with 28 resized cells and 2 pin swaps, and hold
