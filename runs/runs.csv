@@ -39,3 +39,4 @@ cts-7,place-7 with the stages of 085e492,clock tree,flow,-12.6,-662.6,8.7,,,,,"c
 grt-6,cts-7 with the stage of 085e492,global route,flow,-53.0,-81870.0,6.0,0,,,,"0 overflow (0 in the band); 73 minutes, 25 of them in a setup repair of 9,030 endpoints, mostly from scan_en; func alone -32.4 ps at data bank 3 write data, bist +13.5 ps (own session, global-route estimates)"
 route-5,grt-6 with the stage of 085e492 (FIRST_ROUTE=single),detailed route,,,,,,84,,,"-droute_end_iter 10 gave eleven passes (0 to 10) on 14 threads in 130 minutes, passes 9 and 10 taking 28 and 23; markers by pass 42,389 9,889 7,638 817 392 201 154 141 96 96 84; 75 of 84 at x 280-300 um, y 100-140 um in the slot allocator's free-bit nets; 29 shorts"
 eco-5,route-5 with the stage of 085e492,ECO,func,-9.8,-9.8,-2.5,,,,,"718 threshold-voltage swaps (func -60.8 ps before); bist +4.7 ps; hold -2.5 ps on 8 paths from dm_in to the north data mover flops, no cell to slow; SLVT 7.08%"
+signoff-4,eco-5 finished; sources of 4c0879d,whole sign-off,func/bist/shift,-9.8,,-1.5,,75,52.73,12714.1,"SIGNOFF OPEN: every miss on the pending list; ir passes (VDD 1.87%, VSS 1.86%); open: slack (and shift removal -26.0 ps), electrical (35 slew pins at SS), routing (75 markers), drc (10 M4), lvs (19 shorts), mutants; 125 minutes"

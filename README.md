@@ -13,7 +13,7 @@ of commit `4c0879d`) rebuilt everything from synthesis on a replaced machine wit
 52% outline of the floorplan stage: placement (place-7), clock trees (cts-7), global
 route with no overflow (grt-6), one detailed route of eleven passes (route-5, 84 router
 markers), threshold-voltage swaps on its extracted parasitics (eco-5), fill and the
-GDS, and `make signoff` ran the whole `signoff run` in all three modes on it. The ECO
+GDS, and `make signoff` ran the whole `signoff run` in all three modes on it. Its verdict is SIGNOFF OPEN: every check that failed stands on the pending list. The ECO
 repair and second detailed route of the flow did not fit into the time at hand and
 were left out (`FIRST_ROUTE=single ECO_INPUT=build/pnr/8_route.odb`). Static IR drop
 now passes (1.87% on VDD, 1.86% on VSS against 3%). Open are setup (-9.8 ps on one
