@@ -104,7 +104,8 @@ grid, placement, scan, clock-tree, global-route, detailed-route and ECO stages; 
 gate-level and metric checks, each shown failing on a bad input; four whole `signoff
 run`s of routed databases from `make signoff`. In the last (signoff-4) lock, rebuilt,
 size, structure, design, equiv, bench, coverage, rtl, gatesim, crossings, power, grid,
-placement, ir, parasitics and corners pass, with static IR drop now under its limit.
+placement, ir, parasitics, corners, exceptions, clocks, constrained, sdc, macros and
+goals pass, with static IR drop now under its limit, and the verdict is SIGNOFF OPEN.
 
 Open, by class (figures from signoff-4 and its own checks unless named):
 
