@@ -294,7 +294,33 @@ check-flow-cases: $(PNR)/4_place.odb
 	fi
 	@echo "unmatched_sdc: stage check failed as it must"; grep 'match nothing' $(PNR)/cases/unmatched_sdc.log
 
+# Unit testbench of the MBIST collar
+# Mutant 29 changes the collar's scan bypass, which reaches the ports only in test mode, so
+# the unit bench covers it and must fail on that change as the proof case writes it.
+UNIT := build/unit
+COLLAR_MUTANT := \# mutate rtl/tks_mbist_collar.sv 88 {r_we ^ r_ce} {1'b0 ^ r_ce}
+.PHONY: collar-unit collar-unit-cases
+
+collar-unit:
+	@mkdir -p $(UNIT)
+	WORK=$(UNIT)/collar scripts/sim/collar_unit.sh 2>&1 | tee $(UNIT)/collar.log; test $${PIPESTATUS[0]} -eq 0
+
+collar-unit-cases:
+	@mkdir -p $(UNIT)/cases
+	@grep -Fx "$(COLLAR_MUTANT)" scripts/mutant_proofs/m29.sby > $(UNIT)/cases/collar_mutant_29.case \
+	  || { echo "collar_mutant_29: the proof case no longer names this mutation"; exit 1; }
+	@rm -rf $(UNIT)/cases/collar_mutant_29
+	@tclsh scripts/mutant_proofs/mutate.tcl $(UNIT)/cases/collar_mutant_29.case $(UNIT)/cases/collar_mutant_29
+	@if COLLAR_SRC=$(UNIT)/cases/collar_mutant_29/tks_mbist_collar.sv WORK=$(UNIT)/cases/collar_mutant_29/work \
+	    scripts/sim/collar_unit.sh > $(UNIT)/cases/collar_mutant_29.log 2>&1; then \
+	  echo "collar_mutant_29: check passed a bad collar"; exit 1; \
+	fi
+	@grep -q '^UNIT FAIL .* bypass ' $(UNIT)/cases/collar_mutant_29.log \
+	  || { echo "collar_mutant_29: check did not fail on the bypass"; exit 1; }
+	@echo "collar_mutant_29: check failed as it must"
+	@grep '^UNIT FAIL' $(UNIT)/cases/collar_mutant_29.log
+
 # Continuous integration: sign-off of the sources, the flow through placement and the checks on it
-ci: function early check-floorplan check-floorplan-cases check-flow-cases
+ci: function early check-floorplan check-floorplan-cases check-flow-cases collar-unit collar-unit-cases
 
 FORCE:
