@@ -52,16 +52,16 @@ $(PNR)/floorplan.stamp: flow/floorplan.tcl flow/macros.tcl flow/settings.tcl $(S
 $(PNR)/pdn.stamp: flow/pdn.tcl flow/macros.tcl flow/settings.tcl $(PNR)/floorplan.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/place.stamp: flow/place.tcl flow/modes.tcl flow/checks.tcl flow/macros.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/pdn.stamp FORCE
+$(PNR)/place.stamp: flow/place.tcl flow/padding.tcl flow/modes.tcl flow/checks.tcl flow/macros.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/pdn.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/tree.stamp: flow/tree.tcl flow/modes.tcl flow/clocks.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/scan.stamp FORCE
+$(PNR)/tree.stamp: flow/tree.tcl flow/padding.tcl flow/modes.tcl flow/clocks.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/scan.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/cts.stamp: flow/cts.tcl flow/modes.tcl flow/clocks.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/tree.stamp FORCE
+$(PNR)/cts.stamp: flow/cts.tcl flow/padding.tcl flow/modes.tcl flow/clocks.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/tree.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/groute.stamp: flow/groute.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/cts.stamp FORCE
+$(PNR)/groute.stamp: flow/groute.tcl flow/padding.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/cts.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 # FIRST_ROUTE=single routes once with more rounds, for ECO_INPUT=$(PNR)/8_route.odb
@@ -70,7 +70,7 @@ FIRST_ROUTE ?= route
 $(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^),ROUTE_STAGE=$(FIRST_ROUTE))
 
-$(PNR)/repair.stamp: flow/eco_repair.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
+$(PNR)/repair.stamp: flow/eco_repair.tcl flow/padding.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/reroute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/repair.stamp FORCE
@@ -82,7 +82,7 @@ $(PNR)/eco.stamp: flow/eco.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flo
 $(PNR)/finish.stamp: flow/finish.tcl flow/extract.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(PNR)/eco.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/scan.stamp: flow/scan.tcl flow/checks.tcl flow/libraries.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/place.stamp FORCE
+$(PNR)/scan.stamp: flow/scan.tcl flow/padding.tcl flow/settings.tcl flow/checks.tcl flow/libraries.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/place.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 # Stages

@@ -977,8 +977,8 @@ a scan flop.
 Floorplan
 ---------
 
-The die is 353.268 x 220.32 um (1.6:1), long side east-west, with a core of
-348.948 x 216.0 um (6,462 sites by 800 rows) inside a margin of 2.16 um. The
+The die is 354.672 x 222.48 um (1.6:1), long side east-west, with a core of
+350.352 x 218.16 um (6,488 sites by 808 rows) inside a margin of 2.16 um. The
 outline follows from the cell area of the routed design, as derived under RTL
 freeze. The 22 macros stand upright (R0 or MY) with their pins on one vertical
 edge on M4, in two tiers of 84 um, one against the north edge and one against
@@ -1162,12 +1162,10 @@ The sizes below follow from that netlist.
        each (SDFHx1 against DFFHQNx1) = 920 um2
      - about 10,900 um2 before the clock tree and repair
    * - Core at 52%
-     - (26,685 + 10,884) / 0.52 = 72,248 um2 before placement. The routed
-       design of run signoff-2 has 12,169 um2 of cells and 340 um2 of taps,
-       so the core is 348.948 x 216.0 um = 75,373 um2 (RTL freeze).
-       Placement alone fills 50.97% of it, with 11,385 um2 of cells and
-       348 um2 of taps
-     - 75,373 um2
+     - (26,685 + 10,884) / 0.52 = 72,248 um2 before placement. The final
+       layout of run signoff-4 has 12,714 um2 of cells and 348 um2 of taps,
+       so the core is 350.352 x 218.16 um = 76,433 um2 (RTL freeze)
+     - 76,433 um2
    * - Flops
      - see the table below
      - about 12,600 (12,624 synthesized)
@@ -1248,12 +1246,14 @@ routing. From here on an RTL change needs a reason from a report, a review
 finding or a failing test, and the change's commit names it.
 
 The outline follows from the measured area of the routed design. In the final
-layout of run signoff-2 the standard cells cover 12,169 um2, the taps 340 um2
-and the macros 26,685 um2, together 39,194 um2 or 53.17% of the core of that
-pass. At 52% that asks for 75,374 um2. The row count must be a multiple of
-eight, so that both tiers sit flush with the core edges with their M4 pins on
-tracks, and the width a whole number of sites. At 1.6:1 that gives a core of
-348.948 x 216.0 um (6,462 sites by 800 rows, 75,373 um2) and a die of 353.268 x
-220.32 um (77,832 um2) with the 2.16 um margin. This is the outline that joins
-the limits as the goal on the die area. Hold repair on routed parasitics is
-still to come and will add some cell area.
+layout of run signoff-2 the standard cells covered 12,169 um2, the taps 340 um2
+and the macros 26,685 um2, which gave the first outline of 348.948 x 216.0 um
+(800 rows). The layout of run signoff-4 on that outline measured 52.73%, with
+12,714 um2 of cells, 348 um2 of taps and the macros, together 39,743 um2. At 52%
+that asks for 76,429 um2. The row count must be a multiple of eight, so that
+both tiers sit flush with the core edges with their M4 pins on tracks, and the
+width a whole number of sites. Near 1.6:1 that gives a core of 350.352 x 218.16
+um (6,488 sites by 808 rows, 76,433 um2) and a die of 354.672 x 222.48 um
+(78,908 um2, 1.594:1) with the 2.16 um margin. This is the outline that joins
+the limits as the goal on the die area. Repair on routed parasitics adds some
+cell area.

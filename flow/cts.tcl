@@ -7,12 +7,14 @@ source [file dirname [info script]]/modes.tcl
 source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/padding.tcl
 read_db $::env(INPUT_DB)
 read_sdc_strict $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 scale_layer_capacitance $wire_cap_scale
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
+pad_marked_cells $block $pin_dense_sites
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set_dont_use $dont_use_cells
@@ -44,7 +46,8 @@ read_sdc_strict $::env(SDC_FILE)
 set_input_delay -min [expr {-$dm_in_hold_margin}] {*}[at_mean_arrival clk] [get_ports dm_in*]
 estimate_parasitics -placement
 report_clocks_summary $report_dir/6_clocks.rpt
-repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length
 repair_timing_func $setup_margin $hold_margin 20
 repair_timing_bist -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
   -max_buffer_percent 5

@@ -17,6 +17,7 @@ source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/extract.tcl
 source [file dirname [info script]]/modes.tcl
+source [file dirname [info script]]/padding.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
@@ -24,6 +25,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 scale_layer_capacitance $wire_cap_scale
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+pad_marked_cells $block $pin_dense_sites
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set_dont_use $dont_use_cells
@@ -54,7 +56,8 @@ global_route -start_incremental
 # In signoff-2 1,834 pins on 263 nets of fanout 40 to 125, behind placement's repair
 # buffers, were over the 320 ps slew limit at SS once extracted, while the placement and
 # global-route estimates read them under it. Here the repair reads the extracted values.
-repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length
 
 # Setup and hold, functional then BIST
 # The hold margin covers the clock arrivals that the second detailed route moves.
@@ -65,21 +68,7 @@ repair_timing_bist -setup -setup_margin 0 -hold -hold_margin $eco_hold_margin -m
 slacks "after the repair, func"
 
 # Reset removal in shift mode
-# In test mode both resets bypass their synchronizers and the tester drives them like
-# any other pin, so sign-off checks removal at the synchronizers' asynchronous pins
-# (signoff-2: -15.2 ps at SS on reg_rst_n, -21.7 ps at FF on rst_n). The functional
-# constraints waive hold from both reset ports. Here the shift case is set, the waiver is
-# lifted and the ports get the shift mode's minimum input delay for one hold repair,
-# and the functional setting returns.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
-set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
-set_input_delay -min 0 {*}[at_mean_arrival reg_clk] [get_ports reg_rst_n]
-report_checks -path_delay min -from [get_ports {rst_n reg_rst_n}] -format end -digits 1 > $report_dir/8_1_shift_resets.rpt
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
-report_checks -path_delay min -from [get_ports {rst_n reg_rst_n}] -format end -digits 1 >> $report_dir/8_1_shift_resets.rpt
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_reset_removal_shift $eco_hold_margin $report_dir/8_1_shift_resets.rpt
 slacks "after the shift repair, func"
 
 # Legalisation of the new and resized cells alone

@@ -8,14 +8,14 @@ set block [ord::get_db_block]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Die and core
-# The core height is 800 rows, so that both tiers sit flush with the core edges
+# The core height is 808 rows, so that both tiers sit flush with the core edges
 # with their M4 pins on tracks (the row count must be a multiple of 8 for
-# rows x 0.27 - 84 to be a multiple of 0.048). The width keeps the die at 1.6:1
-# and is a whole number of sites. The routed cells, taps and macros of the last
-# full pass fill 52% of it.
+# rows x 0.27 - 84 to be a multiple of 0.048). The width keeps the die near 1.6:1
+# and is a whole number of sites (6,488). The cells, taps and macros of the final
+# layout of run signoff-4 fill 52.0% of it.
 set margin 2.16
-set core_width 348.948
-set core_height 216.0
+set core_width 350.352
+set core_height 218.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -6,6 +6,7 @@ source [file dirname [info script]]/modes.tcl
 source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/macros.tcl
+source [file dirname [info script]]/padding.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
@@ -14,6 +15,7 @@ set_input_delay -min [expr {-$dm_in_hold_margin}] {*}[at_mean_arrival clk] [get_
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 scale_layer_capacitance $wire_cap_scale
 set block [ord::get_db_block]
+pad_marked_cells $block $pin_dense_sites
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set_dont_use $dont_use_cells
@@ -102,7 +104,8 @@ set allow -allow_congestion
 # Repair on global-route parasitics
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_design.rpt {*}$allow
@@ -111,6 +114,7 @@ estimate_parasitics -global_routing
 repair_timing_func $setup_margin $hold_margin 20
 repair_timing_bist -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
   -max_buffer_percent 5
+repair_reset_removal_shift $reset_removal_margin $report_dir/7_shift_resets.rpt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_timing.rpt {*}$allow

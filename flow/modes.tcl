@@ -40,6 +40,25 @@ proc repair_timing_bist {args} {
   set_case_analysis 0 [get_ports mbist_mode]
 }
 
+# Reset removal in shift mode
+# In test mode both resets bypass their synchronizers and the tester drives them like
+# any other pin, so sign-off checks removal at the synchronizers' asynchronous pins
+# (signoff-2: -15.2 ps at SS on reg_rst_n, -21.7 ps at FF on rst_n). The functional
+# constraints waive hold from both reset ports. Here the shift case is set, the waiver is
+# lifted and the ports get the shift mode's minimum input delay for one hold repair,
+# and the functional setting returns.
+proc repair_reset_removal_shift {hold_margin report} {
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
+  set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
+  set_input_delay -min 0 {*}[at_mean_arrival reg_clk] [get_ports reg_rst_n]
+  report_checks -path_delay min -from [get_ports {rst_n reg_rst_n}] -format end -digits 1 > $report
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  report_checks -path_delay min -from [get_ports {rst_n reg_rst_n}] -format end -digits 1 >> $report
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
 # Wire capacitance of the estimates
 # Extraction of route-1 read 12% more capacitance than the global-route estimate on the
 # median net over 10 fF, with resistance within 4%. The platform's per-layer values are

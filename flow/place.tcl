@@ -4,6 +4,7 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/modes.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/padding.tcl
 read_db $::env(INPUT_DB)
 read_sdc_strict $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -198,6 +199,45 @@ repair_design_every_net
 # allocator's candidate into its search) miss by up to 65 ps, and sizing and threshold swaps
 # close them without new buffers.
 repair_timing -setup -setup_margin 5
+
+# Pin-dense cells
+# Cells in tiles over the pin density limit are marked in the database, and every later
+# legalisation keeps empty sites beside them (flow/padding.tcl). The station slices
+# are left out, since their columns are laid out above.
+set tile [ord::microns_to_dbu $pin_dense_tile]
+set in_slice [dict create]
+foreach inst $slice_cells {
+  dict set in_slice $inst 1
+}
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "CORE" || [dict exists $in_slice $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] == "SIGNAL" && [$iterm getNet] != "NULL"} {
+      incr pins
+    }
+  }
+  dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" [list $inst $pins]
+}
+set dense_tiles 0
+dict for {key cells} $tiles {
+  set pins 0
+  foreach cell $cells {
+    incr pins [lindex $cell 1]
+  }
+  if {$pins > $pin_dense_limit * $pin_dense_tile * $pin_dense_tile} {
+    incr dense_tiles
+    foreach cell $cells {
+      odb::dbBoolProperty_create [lindex $cell 0] pin_dense 1
+    }
+  }
+}
+puts "Pin-dense tiles: $dense_tiles"
+pad_marked_cells $block $pin_dense_sites
 
 # Legalisation
 # The station slices were held during global placement and now settle around the taps.

@@ -15,10 +15,11 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # matched to clk's within 30 ps. On routed parasitics the flop tree of clk came out 14
 # to 25 ps later against the macros at FF, and 54 ps (SS) and 32 ps (FF) later against
 # reg_clk, than the tree stage had measured on placement parasitics (cts-4 against
-# route-1). The stage therefore aims at an advance of 28 to 40 ps and puts reg_clk 40 ps
-# behind clk at SS, within 10 ps.
-set macro_advance_min_ps 28
-set macro_advance_max_ps 40
+# route-1). With the tree aimed at 28 to 40 ps, cts-7 measured 29.3 to 39.4 ps and the
+# routed layout of signoff-4 32.7 to 39.5 ps, so five macros ended under 40. The stage
+# now aims at 42 to 54 ps, and puts reg_clk 40 ps behind clk at SS, within 10 ps.
+set macro_advance_min_ps 42
+set macro_advance_max_ps 54
 set register_lag_ps 40
 set register_match_ps 10
 set root_delay_buffer BUFx2_ASAP7_75t_L
@@ -31,10 +32,14 @@ set root_delay_buffer BUFx2_ASAP7_75t_L
 # all on scan paths, so only the dm_in ports get the extra margin, as an earlier minimum
 # arrival in the flow's timing. The ECO repair on extracted parasitics, which times the
 # functional mode alone, repairs every path to 20 ps ahead of the second route.
+# signoff-4, whose layout had no repair after global route, still missed hold by 1.5 ps
+# on six dm_in paths with the margin at 15 ps, and removal in shift mode by up to 26 ps
+# at the register reset synchronizer, so the global-route stage now repairs removal too.
 set setup_margin 15
 set hold_margin 10
-set dm_in_hold_margin 15
+set dm_in_hold_margin 25
 set eco_hold_margin 20
+set reset_removal_margin 30
 set wire_cap_scale 1.12
 
 # Electrical repair
@@ -43,3 +48,7 @@ set wire_cap_scale 1.12
 # the repair aims below the limits.
 set slew_margin 30
 set cap_margin 10
+# Six of signoff-4's slew misses (up to 511 ps) were host status bits (hs_data) that
+# one buffer at x = 240 um drove across the spine to its port buffer on the west edge.
+# Wires over max_wire_length get repeaters.
+set max_wire_length 120

@@ -2,10 +2,13 @@
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/padding.tcl
 read_db $::env(INPUT_DB)
 read_sdc_strict $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set block [ord::get_db_block]
+pad_marked_cells $block $pin_dense_sites
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 

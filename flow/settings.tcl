@@ -26,6 +26,18 @@ set place_overflow 0.2
 # sits at about a third of its area.
 set dm_station_rows 60
 
+# route-4 and route-5 left their last markers among the slot allocator's bitmap logic
+# at x 270 to 300 um, y 100 to 140 um, where placement put 16 to 17 signal pins per um2
+# at a cell density of only 0.5 (the core's busiest tiles elsewhere hold 14 to 15). Cells
+# in 10 um tiles over 16 pins per um2 keep two empty sites on each side, which opens the
+# pin columns of neighbouring cells for access. A trial on place-7 marked 2,607 cells in
+# six tiles, all in that box, and legalisation moved them 1.8 um at most. A partial
+# placement blockage over the box at 35% instead piled the logic against its edges at
+# up to 28 pins per um2.
+set pin_dense_tile 10.0
+set pin_dense_limit 16.0
+set pin_dense_sites 2
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

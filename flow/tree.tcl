@@ -8,12 +8,14 @@ source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/macros.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/padding.tcl
 read_db $::env(INPUT_DB)
 read_sdc_strict $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # The platform's clock wire is 51 ohm/um; the trees run on M4 to M7, whose M5 has 19.
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
+pad_marked_cells $block $pin_dense_sites
 set db [ord::get_db]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir

@@ -8,11 +8,11 @@ proc um {dbu} {
 }
 
 # Die and core
-# Tickseed-MPF specification, Floorplan: die 353.268 x 220.32 um, core 348.948 x 216.0 um.
+# Tickseed-MPF specification, Floorplan: die 354.672 x 222.48 um, core 350.352 x 218.16 um.
 # Requirements, Targets: a rectangle of about 1.6:1 with the long side east-west, read here
 # as a ratio that rounds to 1.6.
-set die_target {353.268 220.32}
-set core_target {348.948 216.0}
+set die_target {354.672 222.48}
+set core_target {350.352 218.16}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_size [list [um [$die dx]] [um [$die dy]]]
