@@ -185,9 +185,13 @@ foreach {station index row_order} [list north 1 [lreverse $spine_rows] south 2 $
 }
 
 # Global placement
+# The routability mode inflates cells by the global router's congestion rather than by
+# the RUDY estimate. On the place-7 floorplan that spread the allocator cluster from six
+# 10 um tiles over 16 signal pins per um2 to two (17.4 at most), with 8.8% of
+# inflation against 4.2%, and placement took 31 minutes in place of 19.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_placement -timing_driven -routability_driven -density $place_density \
+global_placement -timing_driven -routability_driven -routability_use_grt -density $place_density \
   -overflow $place_overflow
 
 # Electrical repair
