@@ -68,7 +68,7 @@ repair_timing_bist -setup -setup_margin 0 -hold -hold_margin $eco_hold_margin -m
 slacks "after the repair, func"
 
 # Reset removal in shift mode
-repair_reset_removal_shift $eco_hold_margin $report_dir/8_1_shift_resets.rpt
+repair_reset_removal_shift $eco_hold_margin $report_dir/8_1_shift_resets.rpt 0
 slacks "after the shift repair, func"
 
 # Legalisation of the new and resized cells alone

@@ -114,7 +114,7 @@ estimate_parasitics -global_routing
 repair_timing_func $setup_margin $hold_margin 20
 repair_timing_bist -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
   -max_buffer_percent 5
-repair_reset_removal_shift $reset_removal_margin $report_dir/7_shift_resets.rpt
+repair_reset_removal_shift $reset_removal_margin $report_dir/7_shift_resets.rpt free
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_timing.rpt {*}$allow

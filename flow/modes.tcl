@@ -45,18 +45,36 @@ proc repair_timing_bist {args} {
 # any other pin, so sign-off checks removal at the synchronizers' asynchronous pins
 # (signoff-2: -15.2 ps at SS on reg_rst_n, -21.7 ps at FF on rst_n). The functional
 # constraints waive hold from both reset ports. Here the shift case is set, the waiver is
-# lifted and the ports get the shift mode's minimum input delay for one hold repair,
-# and the functional setting returns.
-proc repair_reset_removal_shift {hold_margin report} {
+# lifted, the ports get the shift mode's minimum input delay, and hold is repaired on the
+# paths from the two reset ports alone. Repaired over every shift-mode endpoint, a
+# margin of 30 ps at global route took 1,046 buffers on scan paths and stopped at the
+# buffer limit (RSZ-0060). scan_en returns to 0 or to free, as the caller's SDC has it.
+proc repair_reset_removal_shift {hold_margin report scan_en_after} {
+  set resets [get_ports {rst_n reg_rst_n}]
+  set others {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {rst_n reg_rst_n clk reg_clk}} {
+      lappend others $port
+    }
+  }
   set_case_analysis 1 [get_ports {test_mode scan_en}]
-  unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
+  unset_path_exceptions -hold -from $resets
   set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
   set_input_delay -min 0 {*}[at_mean_arrival reg_clk] [get_ports reg_rst_n]
-  report_checks -path_delay min -from [get_ports {rst_n reg_rst_n}] -format end -digits 1 > $report
+  set_false_path -hold -from [all_registers]
+  set_false_path -hold -from $others
+  report_checks -path_delay min -from $resets -format end -digits 1 > $report
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-  report_checks -path_delay min -from [get_ports {rst_n reg_rst_n}] -format end -digits 1 >> $report
-  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  report_checks -path_delay min -from $resets -format end -digits 1 >> $report
+  unset_path_exceptions -hold -from [all_registers]
+  unset_path_exceptions -hold -from $others
+  set_false_path -hold -from $resets
+  set_case_analysis 0 [get_ports test_mode]
+  if {$scan_en_after == "free"} {
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    set_case_analysis $scan_en_after [get_ports scan_en]
+  }
 }
 
 # Wire capacitance of the estimates
