@@ -40,3 +40,7 @@ grt-6,cts-7 with the stage of 085e492,global route,flow,-53.0,-81870.0,6.0,0,,,,
 route-5,grt-6 with the stage of 085e492 (FIRST_ROUTE=single),detailed route,,,,,,84,,,"-droute_end_iter 10 gave eleven passes (0 to 10) on 14 threads in 130 minutes, passes 9 and 10 taking 28 and 23; markers by pass 42,389 9,889 7,638 817 392 201 154 141 96 96 84; 75 of 84 at x 280-300 um, y 100-140 um in the slot allocator's free-bit nets; 29 shorts"
 eco-5,route-5 with the stage of 085e492,ECO,func,-9.8,-9.8,-2.5,,,,,"718 threshold-voltage swaps (func -60.8 ps before); bist +4.7 ps; hold -2.5 ps on 8 paths from dm_in to the north data mover flops, no cell to slow; SLVT 7.08%"
 signoff-4,eco-5 finished; sources of 4c0879d,whole sign-off,func/bist/shift,-9.8,,-1.5,,75,52.73,12714.1,"SIGNOFF OPEN: every miss on the pending list; ir passes (VDD 1.87%, VSS 1.86%); open: slack (and shift removal -26.0 ps), electrical (35 slew pins at SS), routing (75 markers), drc (10 M4), lvs (19 shorts), mutants; 125 minutes"
+place-8,"stages of 502d01d, synthesis of the frozen RTL",placement,func,0.0,0.0,,,,50.25,11373.4,"core 6,488 sites x 808 rows; routability mode on the global router's congestion (inflation 3.08%); 5 pin-dense tiles, 2,181 cells padded two sites; estimate 602 overflowing edges after five rounds (place-7: 689)"
+cts-8,place-8 with the stages of 502d01d,clock tree,flow,15.2,,10.0,,,,,"clk skew 22.9 ps SS, 16.9 FF; reg_clk 42.5 SS, 9.2 FF; macro advance 43.6 to 53.2 ps at FF (aim 42 to 54); 2,344 slew and 3,095 hold buffers; setup repaired with scan_en at 0 from -99.1 ps at the metadata clock-gate enables"
+grt-7,cts-8 with the stage of 502d01d,global route,flow,15.0,,10.0,0,,,,"failed: 0 overflow, setup -147.9 to +15.0 ps, then the new shift-mode removal repair over every shift endpoint at 30 ps inserted 1,046 buffers on scan paths and stopped at RSZ-0060"
+grt-8,cts-8 with the stages of 7859daf,global route,func,14.6,0.0,10.0,0,,,,"49 minutes; 1,673 slew buffers (wires over 120 um get repeaters), setup -147.9 to +15.0 ps with scan_en at 0, 116 hold buffers, removal in shift -13.7 to +37.0 ps with 7 buffers; figures of an own session in func (bist +16.1 ps) on global-route estimates"
