@@ -44,3 +44,4 @@ place-8,"stages of 502d01d, synthesis of the frozen RTL",placement,func,0.0,0.0,
 cts-8,place-8 with the stages of 502d01d,clock tree,flow,15.2,,10.0,,,,,"clk skew 22.9 ps SS, 16.9 FF; reg_clk 42.5 SS, 9.2 FF; macro advance 43.6 to 53.2 ps at FF (aim 42 to 54); 2,344 slew and 3,095 hold buffers; setup repaired with scan_en at 0 from -99.1 ps at the metadata clock-gate enables"
 grt-7,cts-8 with the stage of 502d01d,global route,flow,15.0,,10.0,0,,,,"failed: 0 overflow, setup -147.9 to +15.0 ps, then the new shift-mode removal repair over every shift endpoint at 30 ps inserted 1,046 buffers on scan paths and stopped at RSZ-0060"
 grt-8,cts-8 with the stages of 7859daf,global route,func,14.6,0.0,10.0,0,,,,"49 minutes; 1,673 slew buffers (wires over 120 um get repeaters), setup -147.9 to +15.0 ps with scan_en at 0, 116 hold buffers, removal in shift -13.7 to +37.0 ps with 7 buffers; figures of an own session in func (bist +16.1 ps) on global-route estimates"
+route-6,grt-8 with the stage as of 7859daf (FIRST_ROUTE=single),detailed route,,,,,,41,,,"eleven passes on 14 threads in 126 minutes; markers by pass 43,424 9,997 8,212 1,005 336 259 176 149 117 81 41; 38 of 41 at x 261-307 um, y 119-129 um under data bank 1 lane 3 and the metadata stack, 3 at stacked macros' corners; 11 shorts (route-5: 29); no ECO followed"
