@@ -52,7 +52,7 @@ $(PNR)/floorplan.stamp: flow/floorplan.tcl flow/macros.tcl flow/settings.tcl $(S
 $(PNR)/pdn.stamp: flow/pdn.tcl flow/macros.tcl flow/settings.tcl $(PNR)/floorplan.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/place.stamp: flow/place.tcl flow/padding.tcl flow/modes.tcl flow/checks.tcl flow/macros.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/pdn.stamp FORCE
+$(PNR)/place.stamp: flow/place.tcl flow/anchors.tcl flow/padding.tcl flow/modes.tcl flow/checks.tcl flow/macros.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/pdn.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/tree.stamp: flow/tree.tcl flow/padding.tcl flow/modes.tcl flow/clocks.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/scan.stamp FORCE
@@ -85,92 +85,130 @@ $(PNR)/finish.stamp: flow/finish.tcl flow/extract.tcl flow/corners.tcl flow/chec
 $(PNR)/scan.stamp: flow/scan.tcl flow/padding.tcl flow/settings.tcl flow/checks.tcl flow/libraries.tcl $(SDC_FUNC) $(wildcard constraints/*.sdc) $(PNR)/place.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
+# Stage times
+# Each stage appends its start and end to one file, which the run records quote.
+STAGE_TIMES = $(PNR)/stage_times.txt
+define stage_begin
+@mkdir -p $(PNR); echo "$$(date -u +%FT%TZ) begin $(@F)" >> $(STAGE_TIMES)
+endef
+define stage_end
+@echo "$$(date -u +%FT%TZ) end $(@F)" >> $(STAGE_TIMES)
+endef
+
 # Stages
 $(PNR)/2_floorplan.odb: $(PNR)/floorplan.stamp
+	$(stage_begin)
 	INPUT_DB=$(SYNTH_ODB) OUTPUT_DB=$@.tmp \
 	  $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PNR)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 $(PNR)/3_pdn.odb: $(PNR)/pdn.stamp $(PNR)/2_floorplan.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/2_floorplan.odb OUTPUT_DB=$@.tmp \
 	  $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PNR)/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 $(PNR)/4_place.odb: $(PNR)/place.stamp $(PNR)/3_pdn.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/3_pdn.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD) flow/place.tcl 2>&1 | tee $(PNR)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 # The scan-inserted netlist is written beside the database as the hand-off view.
 $(PNR)/5_scan.odb: $(PNR)/scan.stamp $(PNR)/4_place.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/4_place.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(PNR)/reports NETLIST=$(PNR)/5_scan.v \
 	  $(OPENROAD) flow/scan.tcl 2>&1 | tee $(PNR)/5_scan.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 # From the clock tree on, the flow times with scan_en free (constraints/flow.sdc), so that
 # the scan paths get hold repair and the scan enable a buffer tree.
 $(PNR)/6_1_tree.odb: $(PNR)/tree.stamp $(PNR)/5_scan.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/5_scan.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FLOW) REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD_ROUTE) flow/tree.tcl 2>&1 | tee $(PNR)/6_1_tree.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 $(PNR)/6_cts.odb: $(PNR)/cts.stamp $(PNR)/6_1_tree.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/6_1_tree.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FLOW) REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD_ROUTE) flow/cts.tcl 2>&1 | tee $(PNR)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 $(PNR)/7_grt.odb: $(PNR)/groute.stamp $(PNR)/6_cts.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/6_cts.odb OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FLOW) REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD_ROUTE) flow/groute.tcl 2>&1 | tee $(PNR)/7_grt.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/7_grt.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports ROUTE_STAGE=$(FIRST_ROUTE) \
 	  openroad -threads $(DROUTE_THREADS) -no_init -exit flow/droute.tcl 2>&1 | tee $(PNR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 # ECO: repair on the routed database's extracted parasitics, a second detailed route of
 # the whole block, and then threshold-voltage swaps, which need no new routing, timed in
 # the sign-off modes' case analysis. Each routed database is extracted in a session of
 # its own (flow/spef.tcl).
 $(PNR)/8_route.spef: $(PNR)/repair.stamp $(PNR)/8_route.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/8_route.odb OUTPUT_SPEF=$@.tmp \
 	  $(OPENROAD_ROUTE) flow/spef.tcl 2>&1 | tee $(PNR)/8_route_spef.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 $(PNR)/8_1_repair.odb: $(PNR)/repair.stamp $(PNR)/8_route.odb $(PNR)/8_route.spef
+	$(stage_begin)
 	INPUT_DB=$(PNR)/8_route.odb SPEF_FILE=$(PNR)/8_route.spef OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FUNC) \
 	  REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD_ROUTE) flow/eco_repair.tcl 2>&1 | tee $(PNR)/8_1_repair.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 $(PNR)/8_2_reroute.odb: $(PNR)/reroute.stamp $(PNR)/8_1_repair.odb
+	$(stage_begin)
 	INPUT_DB=$(PNR)/8_1_repair.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports/reroute ROUTE_STAGE=reroute \
 	  openroad -threads $(DROUTE_THREADS) -no_init -exit flow/droute.tcl 2>&1 | tee $(PNR)/8_2_reroute.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 # ECO_INPUT=$(PNR)/8_route.odb gives the first routed database to the swaps alone, for a
 # look at a new layout before the repair and second route.
 ECO_INPUT ?= $(PNR)/8_2_reroute.odb
 $(PNR)/8_eco.spef: $(PNR)/eco.stamp $(ECO_INPUT)
+	$(stage_begin)
 	INPUT_DB=$(ECO_INPUT) OUTPUT_SPEF=$@.tmp \
 	  $(OPENROAD_ROUTE) flow/spef.tcl 2>&1 | tee $(PNR)/8_eco_spef.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 $(PNR)/8_eco.odb: $(PNR)/eco.stamp $(ECO_INPUT) $(PNR)/8_eco.spef
+	$(stage_begin)
 	INPUT_DB=$(ECO_INPUT) SPEF_FILE=$(PNR)/8_eco.spef OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FUNC) \
 	  REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(PNR)/8_eco.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 # The final database, its DEF and netlist come together from one run.
 # FINISH_INPUT=$(PNR)/8_route.odb finishes the first routed database without the ECO.
 FINISH_INPUT ?= $(PNR)/8_eco.odb
 $(PNR)/final.odb: $(PNR)/finish.stamp $(FINISH_INPUT)
+	$(stage_begin)
 	INPUT_DB=$(FINISH_INPUT) OUTPUT_DB=$@.tmp OUTPUT_DEF=$(PNR)/final.def OUTPUT_NETLIST=$(PNR)/final.v \
 	  SDC_FILE=$(SDC_FUNC) REPORT_DIR=$(PNR)/reports \
 	  $(OPENROAD_ROUTE) flow/finish.tcl 2>&1 | tee $(PNR)/9_final.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
+	$(stage_end)
 
 # Bump feed of the IR check, from the power grid
 # The committed copy in signoff/ must equal a fresh one, which sign-off's rebuilt check holds.
@@ -200,6 +238,7 @@ $(PNR)/klayout.lyt: $(PNR)/finish.stamp
 # joined path can stop short of the database's wire (signoff-2: six M2 wires), so those
 # nets' wires are added again from the database (flow/gds_patch.py).
 $(PNR)/final.gds: $(PNR)/final.odb $(PNR)/klayout.lyt flow/gds_patch.py flow/gds_wires.tcl
+	$(stage_begin)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tickseed -rd in_def=$(PNR)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp.gds \
 	  -rd tech_file=$(PNR)/klayout.lyt -rd layer_map="" \
@@ -208,6 +247,7 @@ $(PNR)/final.gds: $(PNR)/final.odb $(PNR)/klayout.lyt flow/gds_patch.py flow/gds
 	  2>&1 | tee $(PNR)/9_gds_patch.log; test $${PIPESTATUS[0]} -eq 0
 	rm $@.tmp.gds
 	mv $@.patched.gds $@
+	$(stage_end)
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own, since with several corners
@@ -289,6 +329,7 @@ early: $(PNR)/4_place.odb
 
 # The stage checks must stop the flow on a constraint that matches nothing.
 check-flow-cases: $(PNR)/4_place.odb
+	@mkdir -p $(PNR)/cases
 	@if $(OPENROAD) tests/cases/flow_unmatched_sdc.tcl > $(PNR)/cases/unmatched_sdc.log 2>&1; then \
 	  echo "unmatched_sdc: the stage check passed a bad constraint"; exit 1; \
 	fi
@@ -321,6 +362,8 @@ collar-unit-cases:
 	@grep '^UNIT FAIL' $(UNIT)/cases/collar_mutant_29.log
 
 # Continuous integration: sign-off of the sources, the flow through placement and the checks on it
+# .ci/run gives make three jobs, so that the function sign-off (4 threads) runs beside
+# synthesis and placement (4 threads) and the collar bench.
 ci: function early check-floorplan check-floorplan-cases check-flow-cases collar-unit collar-unit-cases
 
 FORCE:

@@ -49,12 +49,19 @@ set gap [ord::microns_to_dbu $central_gap]
 set south_y [$core yMin]
 set north_y [expr {[$core yMax] - $tall_height}]
 
+# Stacks
+# The upper macro of a stack has its first M4 pin 48 nm above its lower edge, and
+# abutted, the router's access to that pin broke M4 spacing to the lower macro's
+# obstruction (route-6, one marker at each stack). A stack opens by stack_gap toward
+# the spine, so the macro against the core edge stays flush.
+set stack_gap [ord::microns_to_dbu $stack_gap]
+
 # Nexus stack at the west end of the north tier, pins toward the west zone
 # The west zone takes half of the width beyond the macro row, so the central gaps hold the
 # die's centre line.
 set west_zone 48.114
 set x [snap_to_site [expr {[$core xMin] + [ord::microns_to_dbu $west_zone]}]]
-place_upright [macro_of $roles nexus 0] $x $north_y R0
+place_upright [macro_of $roles nexus 0] $x [expr {$north_y - $stack_gap}] R0
 place_upright [macro_of $roles nexus 1] $x [expr {$north_y + $short_height}] R0
 set x [snap_to_site [expr {$x + $tall_width}]]
 
@@ -76,10 +83,10 @@ foreach {north south} {0 2 1 3} {
 }
 
 # Metadata stacks at the east end, pins toward the matchers in the east zone
-place_upright [macro_of $roles meta 0] $x $north_y MY
+place_upright [macro_of $roles meta 0] $x [expr {$north_y - $stack_gap}] MY
 place_upright [macro_of $roles meta 1] $x [expr {$north_y + $short_height}] MY
 place_upright [macro_of $roles meta 3] $x $south_y MY
-place_upright [macro_of $roles meta 2] $x [expr {$south_y + $short_height}] MY
+place_upright [macro_of $roles meta 2] $x [expr {$south_y + $short_height + $stack_gap}] MY
 
 # Rows and keep-outs
 set halo [ord::microns_to_dbu $macro_keepout]

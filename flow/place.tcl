@@ -184,6 +184,11 @@ foreach {station index row_order} [list north 1 [lreverse $spine_rows] south 2 $
   }
 }
 
+# Busy bitmap in the east corners, status slots at the west pins (flow/anchors.tcl)
+source [file dirname [info script]]/anchors.tcl
+set anchored [anchor_busy_bitmap $block $roles $busy_corner_channel $busy_corner_margin]
+lappend anchored {*}[anchor_status_slots $block $status_slot_offset $status_slot_pitch]
+
 # Global placement
 # The routability mode inflates cells by the global router's congestion rather than by
 # the RUDY estimate. On the place-7 floorplan that spread the allocator cluster from six
@@ -244,8 +249,9 @@ puts "Pin-dense tiles: $dense_tiles"
 pad_marked_cells $block $pin_dense_sites
 
 # Legalisation
-# The station slices were held during global placement and now settle around the taps.
-foreach inst $slice_cells {
+# The station slices and the busy flops were held during global placement and now settle
+# around the taps.
+foreach inst [concat $slice_cells $anchored] {
   $inst setPlacementStatus PLACED
 }
 detailed_placement

@@ -4,6 +4,7 @@
 set macro_keepout 1.08
 set pin_channel 16.0
 set central_gap 20.0
+set stack_gap 0.192
 
 # Power grid
 set mesh_layers {M8 M9}
@@ -37,6 +38,16 @@ set dm_station_rows 60
 set pin_dense_tile 10.0
 set pin_dense_limit 16.0
 set pin_dense_sites 2
+
+# The busy flops of each half of the slot allocator are laid out in the east corners
+# beyond the metadata stacks (flow/busy_anchor.tcl), clear of the stacks' pin edge by
+# the channel and of the core's edges by the margin.
+set busy_corner_channel 8.0
+set busy_corner_margin 1.0
+
+# The host status slot registers stand in four columns from the west core edge.
+set status_slot_offset 4.0
+set status_slot_pitch 2.0
 
 # Routing
 set signal_layers M2-M7

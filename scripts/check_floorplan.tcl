@@ -48,6 +48,7 @@ if {$utilization > 56.0} {
 set roles [macro_roles]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set m4_pitch [[$tech findLayer M4] getPitch]
+set stack_gap [ord::microns_to_dbu $stack_gap]
 dict for {role inst} $roles {
   set box [$inst getBBox]
   set name [$inst getName]
@@ -69,10 +70,10 @@ dict for {role inst} $roles {
   }
   lassign $role kind index lane
   set north [expr {($kind == "data" && $index < 2) || ($kind == "meta" && $index < 2) || $kind == "nexus"}]
-  if {$north && [$box yMax] != [$core yMax] && [$box yMin] != [$core yMax] - 2 * [$box getDY]} {
+  if {$north && [$box yMax] != [$core yMax] && [$box yMin] != [$core yMax] - 2 * [$box getDY] - $stack_gap} {
     fail "$name is not in the north tier against the core edge"
   }
-  if {!$north && [$box yMin] != [$core yMin] && [$box yMin] != [$core yMin] + [$box getDY]} {
+  if {!$north && [$box yMin] != [$core yMin] && [$box yMin] != [$core yMin] + [$box getDY] + $stack_gap} {
     fail "$name is not in the south tier against the core edge"
   }
   set pins_east [expr {$orient == "MY"}]

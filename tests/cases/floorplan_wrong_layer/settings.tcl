@@ -4,6 +4,7 @@
 set macro_keepout 1.08
 set pin_channel 16.0
 set central_gap 20.0
+set stack_gap 0.192
 
 # Power grid
 set mesh_layers {M8 M9}
