@@ -61,7 +61,7 @@ $(PNR)/tree.stamp: flow/tree.tcl flow/padding.tcl flow/modes.tcl flow/clocks.tcl
 $(PNR)/cts.stamp: flow/cts.tcl flow/padding.tcl flow/modes.tcl flow/clocks.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/tree.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/groute.stamp: flow/groute.tcl flow/padding.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/cts.stamp FORCE
+$(PNR)/groute.stamp: flow/groute.tcl flow/clocks.tcl flow/padding.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/cts.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 # FIRST_ROUTE=single routes once with more rounds, for ECO_INPUT=$(PNR)/8_route.odb

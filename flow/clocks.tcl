@@ -89,13 +89,17 @@ proc macro_advance_shortfall {} {
 
 # Delay buffers in front of the gates of macros that are further ahead than max_ps.
 # Each buffer also moves the mean flop clock a little, so the last few picoseconds can
-# take several passes (five on the 52% outline).
+# take several passes (five on the 52% outline). On global-route parasitics each pass
+# routes its new buffers incrementally before the next estimate.
 set macro_clock_delays 0
-proc trim_macro_advance {max_ps} {
+proc trim_macro_advance {max_ps {parasitics placement}} {
   global root_delay_buffer
   set block [ord::get_db_block]
   for {set pass 0} {$pass < 8} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
+    if {$parasitics == "global_routing"} {
+      global_route -start_incremental
+    }
     set added 0
     dict for {gate advance} [macro_advances_ps fast] {
       if {$advance <= $max_ps} {
@@ -120,6 +124,10 @@ proc trim_macro_advance {max_ps} {
         [$buffer findITerm Y] connect $delayed
         incr added
       }
+    }
+    if {$parasitics == "global_routing"} {
+      detailed_placement
+      global_route -end_incremental -allow_congestion
     }
     if {$added == 0} {
       return

@@ -16,11 +16,17 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # to 25 ps later against the macros at FF, and 54 ps (SS) and 32 ps (FF) later against
 # reg_clk, than the tree stage had measured on placement parasitics (cts-4 against
 # route-1). With the tree aimed at 28 to 40 ps, cts-7 measured 29.3 to 39.4 ps and the
-# routed layout of signoff-4 32.7 to 39.5 ps, so five macros ended under 40. The stage
-# now aims at 42 to 54 ps, and puts reg_clk 40 ps behind clk at SS, within 10 ps.
-set macro_advance_min_ps 42
+# routed layout of signoff-4 32.7 to 39.5 ps, so five macros ended under 40. Aimed at 42
+# to 54 ps, cts-8 measured 43.6 to 53.2 and the routed layout (eco-6) 40.9 to 68.5, nine
+# over 60, mostly in the north tier; grt-8's routes already read 43.1 to 65.9, within
+# 8.5 ps of the extracted figures. The tree stage now aims at 44 to 54 ps and the
+# global-route stage trims every macro over 51 ps on its own routes. reg_clk, put 40 ps
+# behind clk at SS, ended 33.1 ps behind once extracted (limit 30), so it is put 20 ps
+# behind.
+set macro_advance_min_ps 44
 set macro_advance_max_ps 54
-set register_lag_ps 40
+set macro_advance_grt_max_ps 51
+set register_lag_ps 20
 set register_match_ps 10
 set root_delay_buffer BUFx2_ASAP7_75t_L
 
