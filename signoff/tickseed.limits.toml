@@ -106,3 +106,9 @@ max = 2
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# Outline at 52% utilization, fixed at RTL freeze (die 354.672 x 222.48 um)
+[[goal]]
+figure = "die_area_um2"
+min = 78500
+max = 79300
