@@ -1,63 +1,284 @@
 Integration notes
 =================
 
-Tickseed-MPF is delivered as one hard block, ``tickseed``, placed between the
-translation layer on its west side and the queue engines of controllers A and
-B on its east side, with the data mover bus crossing it north to south. This
-note lists what the chip around it must provide. The ports and their protocols
-are in *Tickseed-MPF interface*, and the floorplan and clocking in
-*Tickseed-MPF specification*.
+Tickseed-MPF is delivered as one hard block, ``tickseed``, with a die of
+354.672 x 222.48 um and its long side east-west (*Tickseed-MPF
+specification*, Floorplan). The translation layer sits on its west side, the
+queue engines of controllers A and B on its east side, and the data mover bus
+crosses it from north to south. The block contains its 22 SRAM macros, their
+MBIST and 16 scan chains, and it is fed from the chip's bumps directly above
+it. The ports and their protocols are specified in *Tickseed-MPF interface*.
+
+The block is not signed off. The latest whole sign-off run ended SIGNOFF OPEN
+with setup missed by 9.8 ps on one internal endpoint, hold missed by 1.5 ps at
+six ``dm_in`` inputs, reset removal in shift missed by 26.0 ps, 35 pins over
+the slew limit, 75 router markers, 10 DRC faults and 19 LVS shorts (run
+signoff-4). That run was made on the earlier outline of 353.268 x 220.32 um.
+Every figure below that was measured names the run that gave it.
 
 Clocks
 ------
 
-``reg_clk`` must be ``clk`` divided by two, with its rising edges on every
-second rising edge of ``clk`` at the block's pins. The chip's clock generator
-has to give that phase relation, and the chip clock tree has to keep it up to
-the pins. The block's constraints take the two pins as one synchronous source
-with no skew between them, and the transfers between the AXI slave and the
-register file are timed on that basis without a synchronizer. Skew between
-the two pins at chip level comes out of the block's 35 ps setup and 8 ps hold
-uncertainty. Both clock pins are at the middle of the west edge.
+Both clock pins are on M4 at the middle of the west edge. ``clk`` runs at
+1.176 ns (850 MHz) and clocks the core and every macro. ``reg_clk`` runs at
+2.352 ns and clocks only the AXI4-Lite slave.
 
-In shift mode both pins carry the tester's shift clock (10 ns).
+``reg_clk`` must be ``clk`` divided by two in the chip's clock generator, with
+every rising edge of ``reg_clk`` on a rising edge of ``clk`` at the block's
+pins. The constraints define ``reg_clk`` with its rise at 0 ps and its fall at
+1,176 ps against ``clk`` rising at 0 ps, and they time the two clocks as one
+synchronous pair. Transfers between the AXI slave and the register file have
+no synchronizer and get one ``clk`` period. The specification's 425 MHz is a
+period of 2.353 ns, and we constrain exactly twice the ``clk`` period so that
+the edges line up.
+
+The constraints put no skew between the two pins. The only allowance for skew
+between them, and for the jitter of either clock, is the uncertainty that
+every path is signed off with: 35 ps for setup and 8 ps for hold. The skew
+that the chip's clock tree leaves between the two pins, added to the jitter,
+must therefore stay within 8 ps for hold and 35 ps for setup. The block's own
+two trees are balanced and already timed, so they take nothing from that
+allowance.
+
+.. list-table:: Mean clock arrival at the block's registers after the pin (run signoff-4)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``reg_clk``
+   * - SS
+     - 486.8 ps
+     - 501.9 ps
+   * - TT
+     - 365.5 ps
+     - 361.4 ps
+   * - FF
+     - 297.0 ps
+     - 279.8 ps
+
+The port budgets count from these mean arrivals. A neighbour's registers
+should therefore see each clock edge when the block's registers do, which at
+SS is about 487 ps after the edge reaches the block's pin. The port registers
+lie within 18.5 ps of the mean for ``clk`` and 4.4 ps for ``reg_clk`` at every
+corner in func and bist (run signoff-4). In shift mode the tester drives one
+10 ns clock onto both pins.
 
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` may be asserted asynchronously. Each must stay low
-for at least 8 cycles of its own clock while that clock runs: 9.4 ns for
-``rst_n`` and 18.8 ns for ``reg_rst_n``. They may be asserted alone or
-together and released in either order. A core reset alone loses all commands
-in flight without a status, so the translation layer must treat it as an
-abort of everything outstanding. ``hs_valid`` can fall at a core reset without
-a handshake. The AXI master should be reset with ``reg_rst_n`` or be able to
-abandon a transfer, because the slave drops its response.
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain, which
+is the AXI slave alone. Both are active low, may be asserted asynchronously
+and may be released at any time, because each passes through its own reset
+synchronizer in the block. The chip needs no synchronizer of its own. In func
+and bist the path from each reset pin to its synchronizer is bounded by one
+period of the domain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+   * - ``rst_n``
+     - ingress, allocator, queues, pipelines, status path, control registers,
+       time base, MBIST controller
+     - 8 ``clk`` cycles (9.4 ns) with ``clk`` running
+   * - ``reg_rst_n``
+     - AXI slave
+     - 8 ``reg_clk`` cycles (18.8 ns) with ``reg_clk`` running
+
+Edges are counted in the domain's own clock from the change of the pin. The
+ready outputs (``hc_ready``, ``cqa_ready``, ``cqb_ready`` and the AXI readies)
+are 0 from the 2nd edge after the pin falls. The logic is held in reset from
+the 3rd edge after the fall to the 4th after the rise, and the first
+handshake can complete at the 6th edge after the rise. The two resets may be
+asserted alone or together and released in either order.
+
+A core reset alone loses every command in flight without a status, so the
+translation layer must treat it as an abort of everything outstanding. Note
+that ``hs_valid`` can fall without a handshake. The SRAM contents, the nexus
+table among them, are kept. While the core is in reset the AXI slave takes no
+new address, and an access already taken is served after the reset. A
+register reset alone stops nothing in the core and abandons the AXI transfer
+in progress without a response, so the AXI master must be reset with
+``reg_rst_n`` or be able to abandon a transfer.
+
+Ports and pins
+--------------
+
+Each input is driven by ``BUFx2_ASAP7_75t_R`` with 5 fF of wire, and each
+output drives 5 fF. A budget is the part of the clock period used outside the
+block, before an input pin or after an output pin, counted from the mean
+clock arrival at the block's registers. The minimum is 0 ps on both sides.
+These are the budgets of func and bist, where ``sqx`` and ``cqx`` stand for
+the ports of both sides. The two resets have no budget outside the block,
+because they are asynchronous, and their rows give the bound on the path from
+the pin to the reset synchronizer inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 27 27 10 13
+
+   * - Interface
+     - Edge
+     - Inputs
+     - Outputs
+     - Clock
+     - Budget (ps)
+   * - Host command
+     - west
+     - ``hc_valid``, ``hc_data``, ``hc_last``, ``hc_nexus``, ``hc_tag``
+     - ``hc_ready``
+     - clk
+     - 470
+   * - Host status
+     - west
+     - ``hs_ready``
+     - ``hs_valid``, ``hs_data``
+     - clk
+     - 470
+   * - Register bus
+     - west
+     - ``axi_awvalid``, ``axi_awaddr``, ``axi_awprot``, ``axi_wvalid``,
+       ``axi_wdata``, ``axi_wstrb``, ``axi_bready``, ``axi_arvalid``,
+       ``axi_araddr``, ``axi_arprot``, ``axi_rready``
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``,
+       ``axi_arready``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
+     - reg_clk
+     - 1,200
+   * - Submission A and B
+     - east
+     - ``sqa_credit``, ``sqb_credit``
+     - ``sqx_valid``, ``sqx_data``, ``sqx_last``, ``sqx_drive``,
+       ``sqx_init``
+     - clk
+     - 590
+   * - Completion A and B
+     - east
+     - ``cqx_valid``, ``cqx_data``
+     - ``cqx_ready``
+     - clk
+     - 590
+   * - Path status
+     - east
+     - ``path_up``
+     -
+     - clk
+     - 590
+   * - Data mover
+     - north in, south out
+     - ``dm_in``
+     - ``dm_out``
+     - clk
+     - 530
+   * - Test
+     - west
+     - ``scan_in``, ``mbist_start``
+     - ``scan_out``, ``mbist_done``, ``mbist_fail``
+     - clk
+     - 470
+   * - Test controls
+     - west
+     - ``scan_en``, ``test_mode``, ``mbist_mode``
+     -
+     - static
+     - constant in each mode
+   * - Core reset
+     - west
+     - ``rst_n``
+     -
+     - clk
+     - 1,176 to the synchronizer
+   * - Register reset
+     - west
+     - ``reg_rst_n``
+     -
+     - reg_clk
+     - 2,352 to the synchronizer
+
+In shift every port has 5,000 ps of the 10 ns period on both sides, against
+``reg_clk`` for the AXI ports and ``reg_rst_n`` and against ``clk`` for the
+rest.
+
+The pins are grouped by interface along each edge. West and east pins are on
+M4 and M6, at least two tracks apart. The data mover pins alternate between
+M5 (even bits) and M7 (odd bits). The exact place and layer of every pin are
+given in the pin order files (Pin orders).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins in order
+   * - west, north to south
+     - ``hc_*``, then ``rst_n`` and ``reg_rst_n``, then ``clk`` just above
+       and ``reg_clk`` just below the middle, then ``hs_*``, ``axi_*``, and
+       the test pins at the south end
+   * - east, north to south
+     - ``cqa_*``, ``sqa_*``, ``path_up``, ``sqb_*``, ``cqb_*``, so side A is
+       in the upper half and side B in the lower half
+   * - north
+     - ``dm_in`` in a band of about 54 um near the middle of the width
+   * - south
+     - ``dm_out`` in the same band
+
+Flow control
+------------
+
+The host side, the completion streams and the register bus use valid and
+ready. The submission streams have no ready and run on credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Interface
+     - Flow control
+     - Depth in the block
+   * - Host command
+     - ``hc_ready``, a register
+     - four commands (eight beats)
+   * - Host status
+     - ``hs_ready``
+     - 10 statuses. With ``hs_ready`` held low the block takes exactly 13
+       hits before ``cqa_ready`` and ``cqb_ready`` stay low
+   * - Submission A, B
+     - one credit pulse per command of two beats
+     - a 10-bit credit counter per side, 0 after a core reset, saturating at
+       1,023
+   * - Completion A, B
+     - ``cqx_ready``, a register
+     - a two-entry input register per side, one completion per cycle
+   * - Register bus
+     - AXI4-Lite valid and ready
+     - one operation at a time, answered within 16 ``reg_clk`` cycles while
+       the core is out of reset
 
 Queue engines
 -------------
 
-The queue engines of A and B connect to ``sqa_*``, ``cqa_*`` and ``sqb_*``,
-``cqb_*``. Each must keep these rules:
+The queue engines of A and B connect to ``sqa_*`` and ``cqa_*``, and to
+``sqb_*`` and ``cqb_*``. Each must keep these rules:
 
-* The submission streams have no ready. The engine must take all beats the
-  block sends within the credits it has granted. One credit pulse grants
-  buffer for one command of two beats, and at most 1,023 commands may be
-  granted at a time, because the block's counter saturates there.
-* While ``sqx_init`` is 1 the engine discards all buffered commands,
-  including one cut off after its first beat, and retires its outstanding
-  commands without sending completions for them, then or later. The block
-  ignores credit pulses presented while ``sqx_init`` is 1.
-* After ``sqx_init`` falls the engine returns its whole buffer by credit
-  pulses, starting from a count of 0 in the block. A pulse counts from the
-  first cycle in which ``sqx_init`` is 0.
-* The engine must react to an ``sqx_init`` pulse of 4 cycles. At the minimum
-  reset length the block gives 10.
-* Each completion must carry the CID of its submission, unchanged.
-  A completion must come back on the side that received the submission.
-* A controller must send at most one completion per command. A repeat that
-  it cannot avoid is dropped without harm only if it reaches the block
-  before the generation of its slot comes round again, which takes 64 new
+* The engine must take all beats the block sends within the credits it has
+  granted. The two beats of a command come in consecutive cycles, at most one
+  command every two cycles per side. At most 1,023 commands may be granted at
+  a time, because the block's counter saturates there.
+* ``sqx_init`` is the link reset. It is 1 from the 3rd ``clk`` edge after
+  ``rst_n`` falls until the 5th edge after it rises, which is 10 cycles at the
+  minimum reset length. While it is 1 the engine discards all buffered
+  commands, including one cut off after its first beat, and retires its
+  outstanding commands without sending completions for them, then or later.
+  The engine must react to a pulse of 4 cycles.
+* The block ignores credit pulses presented while ``sqx_init`` is 1. After it
+  falls the engine returns its whole buffer by credit pulses, starting from a
+  count of 0 in the block, and the first pulse can be presented in the first
+  cycle in which ``sqx_init`` is 0.
+* Each completion must carry the CID of its submission, unchanged, and must
+  come back on the side that received the submission.
+* A controller must send at most one completion per command. A repeat that it
+  cannot avoid is dropped without harm only if it reaches the block before
+  the generation of its slot comes round again, which takes 64 new
   generations of the slot (63 reuses when none is reissued). Under load that
   can take as few as 63 allocations in one half, about 126 cycles, so no time
   limit on a repeat is safe. A later repeat can hit the newer command in that
@@ -70,97 +291,237 @@ Path status
 
 ``path_up`` is a level synchronous to ``clk``, one bit per drive and side
 (bit d for drive d on A, bit 24 + d on B), and should come from a register.
-The block samples it every cycle and reacts within two scans
-(8 x LOG_DEPTH = 6,144 cycles).
+The block samples it every cycle and moves the affected slots within two
+scans (8 x LOG_DEPTH = 6,144 cycles). A change that lasts less than a scan
+may be missed.
 
 Data mover neighbours
 ---------------------
 
 The data mover bus enters on the north edge (``dm_in``) and leaves on the
-south edge (``dm_out``). Bit i of ``dm_in`` and bit i of ``dm_out`` are at
-the same x, in a band of about 54 um near the middle of the block's width,
-with the pins alternating between M5 and M7. The neighbour to the north must
-place its outputs, and the neighbour to the south its inputs, in the same
-order at the same x, so that the bus runs straight through. The exact x and
-layer of each pin are in the block's LEF. The block adds exactly two cycles
-of latency in func and bist modes and through either reset, and the bus is not
-reset. Each side of the bus has 530 ps of the period outside the block.
+south edge (``dm_out``). It passes two pipeline stations of 592 flops each,
+``u_dm_north`` in the upper rows of the logic spine and ``u_dm_south`` in the
+lower rows, so ``dm_out`` equals ``dm_in`` delayed by exactly two ``clk``
+cycles. The stations have no reset and no enable, so the latency holds in
+func and bist and through either reset, and ``dm_out`` is unknown for the
+first two cycles after power-up. In shift the station flops are part of the
+scan chains and the bus carries no data.
 
-Test control
-------------
+Bit i of ``dm_in`` and bit i of ``dm_out`` are at the same x, in a band over
+the backs of the two central macros and the gap between them. The neighbour
+to the north must place its outputs, and the neighbour to the south its
+inputs, in the same order at the same x so that the bus runs straight
+through (Pin orders). Each side of the bus has 530 ps of the period outside
+the block.
 
-``test_mode``, ``scan_en`` and ``mbist_mode`` are static. They are timed as
-constants of each mode and must come from static chip test controls.
-``mbist_mode`` may change only while ``rst_n`` is asserted. BIST overwrites
-all macros, so software must reload the whole nexus table over AXI after a
-BIST run and before it sends commands. The block's 16 scan chains are
-balanced within 5% of each other and run from ``scan_in`` to ``scan_out``.
-
-Port budgets
-------------
-
-Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF.
-The budgets below are the time outside the block, counted from the mean
-clock arrival at the port registers, with a minimum of 0 ps on both sides.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Clock
-     - Outside the block
-   * - ``hc_*``, ``hs_*``
-     - west
-     - clk
-     - 470 ps
-   * - ``sqa_*``, ``sqb_*``, ``cqa_*``, ``cqb_*``, ``path_*``
-     - east, A upper half and B lower half
-     - clk
-     - 590 ps
-   * - ``dm_in``, ``dm_out``
-     - north, south
-     - clk
-     - 530 ps
-   * - ``axi_*``
-     - west
-     - reg_clk
-     - 1,200 ps of 2,352 ps
-   * - test ports
-     - west
-     - clk or static
-     - 470 ps
+Run signoff-4 misses hold by 1.5 ps at FF on six ``dm_in`` bits into
+``u_dm_north``. With that layout the north neighbour must keep ``dm_in``
+stable for at least 1.5 ps after the clock edge reaches the block's
+registers.
 
 Power
 -----
 
-The block has its power mesh on M8 and M9 and routes signals on M1 to M7
-only. Its static IR drop is held within 3% per rail with the rails fed at the
-chip's bumps, 50 um apart for each rail, directly over the block. The chip's
-own drop up to those bumps adds to it, so the chip's share must be budgeted
-separately. In bist mode all macros are clocked in each cycle, which is the
-block's highest power.
+The block's power at sign-off is 97.3 mW (run signoff-4), an estimate because
+the macros have typical-only models. It was computed at the SS corner in func
+mode, with ``clk`` at 1.176 ns and ``reg_clk`` at 2.352 ns, on the final
+netlist with extracted parasitics. The activity of every pin comes from the
+testbench's workload run on that netlist over its whole 10.7 us (run
+signoff-4). That run sends 4,000 commands back to back, one every two cycles,
+over 32 nexuses, with the controllers answering after short delays and
+repeating 2% of their completions, and with one path lost and restored in the
+middle. It also puts new random data on ``dm_in`` in every cycle, so each bus
+bit toggles in half of the cycles. Glitches are not counted.
+
+.. list-table:: Power by group (run signoff-4)
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - Macros, with the specification's 2.0 mW per 256x128 and 1.2 mW per
+       256x64 macro (39.2 mW in all)
+     - 55.3 mW
+   * - Combinational cells
+     - 18.2 mW
+   * - Sequential cells
+     - 13.0 mW
+   * - Clock trees
+     - 10.8 mW
+   * - Total
+     - 97.3 mW
+
+In bist all 22 macros are clocked in every cycle, which is the block's highest
+power. The macros alone then draw about 92 mW by the specification's estimate.
+No power run or IR check covers bist.
+
+Power grid and bumps
+--------------------
+
+No signal of the block goes above M7. M1 and M2 rails feed M5 straps at a
+pitch of 10.8 um, and the main mesh is on M8 (east-west) and M9 (north-south),
+1.6 um straps with one strap of each rail every 6.4 um. The M9 straps are the
+block's power pins. The block occupies every layer up to M9, so chip wiring
+must go around it.
+
+The static IR drop is judged with each rail fed from the chip's bumps directly
+over the block, on a 50 um pitch for each rail. Each bump is a 16 um pad, and
+every M9 strap of its rail that crosses the pad is fed at the pad's centre
+line and 6 um either side of it. The feed points are generated from the power
+grid by ``make bumps``.
+
+.. list-table:: Bump centres, in um from the die's lower-left corner
+   :header-rows: 1
+
+   * - Rail
+     - x
+     - y
+     - Bumps
+     - Feed points
+   * - VDD
+     - 25 to 325, every 50
+     - 25 to 175, every 50
+     - 28
+     - 204
+   * - VSS
+     - 50 to 350, every 50
+     - 50 to 200, every 50
+     - 28
+     - 204
+
+At the workload's power the drop is 1.87% (11.8 mV) on VDD and 1.86% (11.7 mV)
+on VSS, against the limit of 3% (18.9 mV at 0.63 V) (run signoff-4). These are
+estimates, since the power is. The figure holds only for a chip that puts its
+bumps on this grid. Each feed point is an ideal supply, so the drop in the
+package, the bumps and the chip's own metal up to the M9 straps is not in it.
+The 3% is the block's share, and the chip must budget its own drop separately,
+since the two add.
+
+Modes and test
+--------------
+
+``test_mode``, ``scan_en`` and ``mbist_mode`` are constants in every mode of
+the block's constraints, so their own delays are not timed. They must come
+from static chip test controls and settle before the mode is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 8 20 44
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - mbist_mode
+     - Clocks
+     - Entry
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``clk`` 1.176 ns, ``reg_clk`` 2.352 ns
+     - Both resets released. Software loads the nexus table over AXI before
+       the first command, writing LO before HI for each entry.
+   * - bist
+     - 0
+     - 0
+     - 1
+     - as func
+     - ``mbist_mode`` set to 1 while ``rst_n`` is low, then ``rst_n``
+       released and ``mbist_start`` raised.
+   * - shift
+     - 1
+     - 1
+     - 0
+     - one 10 ns tester clock on both pins
+     - ``rst_n`` and ``reg_rst_n`` held high. Data enters on ``scan_in`` and
+       leaves on ``scan_out``.
+   * - test capture
+     - 1
+     - 0
+     - 0
+     - tester clock
+     - ``scan_en`` low between shifts, with the macro bypass on. Not a mode
+       of the block's constraints, so untimed.
+
+In bist March C- runs on all 22 macros at 850 MHz. ``mbist_done`` rises 5,124
+cycles after the start, and ``mbist_fail`` and the MBIST and MBIST_MAP
+registers are valid from then on. BIST is left under ``rst_n`` in the same
+way, and the nexus table must then be reloaded, because the test overwrites
+every macro. The testbench's BIST run measures 5,124 cycles and passes on the
+RTL and on the final netlist, as does its run with planted faults, which
+flags exactly the faulty macros (run signoff-4).
+
+In test mode (``test_mode`` 1) the resets come straight from the pins and every
+collar drives its macro's read data from the macro's own inputs, so the logic
+around each macro is observable. The 16 chains run from ``scan_in`` to
+``scan_out`` and are 788 or 789 flops long, with one lockup
+latch where a chain passes from the ``reg_clk`` flops to the ``clk`` flops
+(run signoff-4). Every scan flop inverts, because the ASAP7 scan flop has
+only an inverted output. A bit therefore reaches ``scan_out`` after N shifts,
+complemented when the chain length N is odd, and the scan stage's chain
+report gives each chain's length and polarity. The shift simulation through
+all 16 chains passes on the final netlist at 10 ns (run signoff-4). The RTL
+has no chains, and its ``scan_out`` is 0. No capture patterns come with the
+block.
+
+Run signoff-4 misses reset removal in shift by 26.0 ps at FF from
+``reg_rst_n`` to its synchronizer. With that layout both resets should stay
+high while the chains shift, as they do in the shift simulation.
+
+Figures from typical SRAM models
+--------------------------------
+
+The SRAM macros have one Liberty view, typical at 0.7 V and 25 C, which is used
+at every corner with 10% OCV instead of the 5% of the standard cells. These
+figures rest on it and are estimates:
+
+* the timing of every path that starts or ends at a macro, at every corner
+  of sign-off and of the block's Liberty
+* the macro clock advance against the flops
+* the power (97.3 mW, run signoff-4) and the static IR drop (1.87% and 1.86%,
+  run signoff-4)
+* the power of bist (about 92 mW in the macros, the specification's estimate)
+
+The macros have no layout either. In the GDS they are empty cells, and the
+chip's merge must supply the macros' own layout.
 
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout and the installed tools.
+``make views`` builds every view from the final database of a clean checkout
+with the installed tools. Each view is read back once by a tool as it is
+built, so a view that does not load stops the build.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-   * - GDS
-     - routed layout of the block at the fixed outline
-   * - LEF
-     - abstract with pins, including the data mover pin band, and
-       obstructions
-   * - Liberty
-     - timing model of the block at the sign-off corners
+   * - Database
+     - the final ODB, and its DEF
    * - Netlist
-     - scan- and BIST-inserted gate-level Verilog
+     - the final gate-level Verilog with scan and BIST, as routed
+   * - Simulation netlist
+     - the same netlist for simulation, naming the SRAM models that it needs
+   * - GDS
+     - the routed layout at the fixed outline, with the macros as empty cells
+   * - LEF
+     - abstract with the pins and obstructions
+   * - Liberty
+     - timing model in func mode at SS, TT and FF. Its inputs are driven
+       ideally, so the chip adds its own drivers
    * - SPEF
-     - extracted parasitics of the routed block
+     - extracted parasitics at each corner
    * - SDC
-     - constraints by mode (func, bist, shift)
+     - constraints of func, bist and shift
+   * - Pin orders
+     - one file per edge, below
+
+Pin orders
+~~~~~~~~~~
+
+The pin orders are generated from the final database with the other views,
+one file per edge (west, east, north and south). Each line gives a pin, its
+direction, its layer and the centre of its shape as x and y offsets in um
+from the die's lower-left corner. A neighbour takes its own pin positions from
+the file of the edge it shares with the block. On the north and south edges
+bit i of ``dm_in`` and bit i of ``dm_out`` have the same x.
