@@ -6,7 +6,7 @@ Tickseed-MPF is delivered as one hard block, ``tickseed``, with a die of
 specification*, Floorplan). The translation layer sits on its west side, the
 queue engines of controllers A and B on its east side, and the data mover bus
 crosses it from north to south. The block contains its 22 SRAM macros, their
-MBIST and 16 scan chains, and it is fed from the chip's bumps directly above
+MBIST and 16 scan chains, and it is fed from chip bumps directly above
 it. The ports and their protocols are specified in *Tickseed-MPF interface*.
 
 The block is not signed off. The latest whole sign-off run ended SIGNOFF OPEN
@@ -20,27 +20,27 @@ Clocks
 ------
 
 Both clock pins are on M4 at the middle of the west edge. ``clk`` runs at
-1.176 ns (850 MHz) and clocks the core and every macro. ``reg_clk`` runs at
+1.176 ns (850 MHz) and clocks the core and all macros. ``reg_clk`` runs at
 2.352 ns and clocks only the AXI4-Lite slave.
 
-``reg_clk`` must be ``clk`` divided by two in the chip's clock generator, with
-every rising edge of ``reg_clk`` on a rising edge of ``clk`` at the block's
+``reg_clk`` must be ``clk`` divided by two in the clock generator of the chip,
+and each rising edge of ``reg_clk`` must meet a rising edge of ``clk`` at the
 pins. The constraints define ``reg_clk`` with its rise at 0 ps and its fall at
 1,176 ps against ``clk`` rising at 0 ps, and they time the two clocks as one
-synchronous pair. Transfers between the AXI slave and the register file have
-no synchronizer and get one ``clk`` period. The specification's 425 MHz is a
-period of 2.353 ns, and we constrain exactly twice the ``clk`` period so that
-the edges line up.
+synchronous pair. Transfers between the AXI slave and the register file have no
+synchronizer and get one ``clk`` period. The 425 MHz of the specification is a
+period of 2.353 ns, and we constrain twice the ``clk`` period so that the edges
+line up.
 
 The constraints put no skew between the two pins. The only allowance for skew
-between them, and for the jitter of either clock, is the uncertainty that
-every path is signed off with: 35 ps for setup and 8 ps for hold. The skew
-that the chip's clock tree leaves between the two pins, added to the jitter,
-must therefore stay within 8 ps for hold and 35 ps for setup. The block's own
-two trees are balanced and already timed, so they take nothing from that
+between them, and for the jitter of either clock, is the uncertainty that all
+paths are signed off with, 35 ps for setup and 8 ps for hold. The skew that
+the chip clock tree leaves between the two pins, added to the jitter, must
+therefore stay within 8 ps for hold and 35 ps for setup. The two trees inside
+the block are balanced and already timed, so they take nothing from that
 allowance.
 
-.. list-table:: Mean clock arrival at the block's registers after the pin (run signoff-4)
+.. list-table:: Mean clock arrival at the registers (run signoff-4)
    :header-rows: 1
 
    * - Corner
@@ -56,22 +56,22 @@ allowance.
      - 297.0 ps
      - 279.8 ps
 
-The port budgets count from these mean arrivals. A neighbour's registers
-should therefore see each clock edge when the block's registers do, which at
-SS is about 487 ps after the edge reaches the block's pin. The port registers
-lie within 18.5 ps of the mean for ``clk`` and 4.4 ps for ``reg_clk`` at every
-corner in func and bist (run signoff-4). In shift mode the tester drives one
-10 ns clock onto both pins.
+The port budgets count from these mean arrivals. The registers of a neighbour
+should therefore see each clock edge when the registers of the block do, which
+at SS is about 487 ps after the edge reaches the clock pin. The port registers
+lie within 18.5 ps of the mean for ``clk`` and 4.4 ps for ``reg_clk`` at all
+three corners in func and bist (run signoff-4). In shift mode the tester drives
+one 10 ns clock onto both pins.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain, which
 is the AXI slave alone. Both are active low, may be asserted asynchronously
-and may be released at any time, because each passes through its own reset
-synchronizer in the block. The chip needs no synchronizer of its own. In func
-and bist the path from each reset pin to its synchronizer is bounded by one
-period of the domain's clock.
+and may be released at any time, because each passes through a reset
+synchronizer of its domain in the block. The chip needs no reset synchronizer
+for the block. In func and bist the path from each reset pin to its
+synchronizer is bounded by one period of the clock of its domain.
 
 .. list-table::
    :header-rows: 1
@@ -87,14 +87,14 @@ period of the domain's clock.
      - AXI slave
      - 8 ``reg_clk`` cycles (18.8 ns) with ``reg_clk`` running
 
-Edges are counted in the domain's own clock from the change of the pin. The
+Edges are counted in the clock of the domain from the change of the pin. The
 ready outputs (``hc_ready``, ``cqa_ready``, ``cqb_ready`` and the AXI readies)
 are 0 from the 2nd edge after the pin falls. The logic is held in reset from
 the 3rd edge after the fall to the 4th after the rise, and the first
 handshake can complete at the 6th edge after the rise. The two resets may be
 asserted alone or together and released in either order.
 
-A core reset alone loses every command in flight without a status, so the
+A core reset alone loses all commands in flight without a status, so the
 translation layer must treat it as an abort of everything outstanding. Note
 that ``hs_valid`` can fall without a handshake. The SRAM contents, the nexus
 table among them, are kept. While the core is in reset the AXI slave takes no
@@ -109,7 +109,7 @@ Ports and pins
 Each input is driven by ``BUFx2_ASAP7_75t_R`` with 5 fF of wire, and each
 output drives 5 fF. A budget is the part of the clock period used outside the
 block, before an input pin or after an output pin, counted from the mean
-clock arrival at the block's registers. The minimum is 0 ps on both sides.
+clock arrival at the registers. The minimum is 0 ps on both sides.
 These are the budgets of func and bist, where ``sqx`` and ``cqx`` stand for
 the ports of both sides. The two resets have no budget outside the block,
 because they are asynchronous, and their rows give the bound on the path from
@@ -196,13 +196,13 @@ the pin to the reset synchronizer inside it.
      - reg_clk
      - 2,352 to the synchronizer
 
-In shift every port has 5,000 ps of the 10 ns period on both sides, against
+In shift each port has 5,000 ps of the 10 ns period on both sides, against
 ``reg_clk`` for the AXI ports and ``reg_rst_n`` and against ``clk`` for the
 rest.
 
 The pins are grouped by interface along each edge. West and east pins are on
 M4 and M6, at least two tracks apart. The data mover pins alternate between
-M5 (even bits) and M7 (odd bits). The exact place and layer of every pin are
+M5 (even bits) and M7 (odd bits). The exact place and layer of each pin are
 given in the pin order files (Pin orders).
 
 .. list-table::
@@ -211,9 +211,9 @@ given in the pin order files (Pin orders).
    * - Edge
      - Pins in order
    * - west, north to south
-     - ``hc_*``, then ``rst_n`` and ``reg_rst_n``, then ``clk`` just above
-       and ``reg_clk`` just below the middle, then ``hs_*``, ``axi_*``, and
-       the test pins at the south end
+     - ``hc_*``, the clock and reset pins around the middle (``clk`` just
+       above ``reg_clk``), then ``hs_*``, ``axi_*``, and the test pins at the
+       south end
    * - east, north to south
      - ``cqa_*``, ``sqa_*``, ``path_up``, ``sqb_*``, ``cqb_*``, so side A is
        in the upper half and side B in the lower half
@@ -263,7 +263,7 @@ The queue engines of A and B connect to ``sqa_*`` and ``cqa_*``, and to
 * The engine must take all beats the block sends within the credits it has
   granted. The two beats of a command come in consecutive cycles, at most one
   command every two cycles per side. At most 1,023 commands may be granted at
-  a time, because the block's counter saturates there.
+  a time, because the credit counter saturates there.
 * ``sqx_init`` is the link reset. It is 1 from the 3rd ``clk`` edge after
   ``rst_n`` falls until the 5th edge after it rises, which is 10 cycles at the
   minimum reset length. While it is 1 the engine discards all buffered
@@ -284,7 +284,7 @@ The queue engines of A and B connect to ``sqa_*`` and ``cqa_*``, and to
   limit on a repeat is safe. A later repeat can hit the newer command in that
   slot and give the host a wrong status.
 * No controller may hold a command longer than DRAIN, which software sets
-  from the controllers' own limit.
+  from the limit of the controllers.
 
 Path status
 -----------
@@ -316,21 +316,21 @@ the block.
 
 Run signoff-4 misses hold by 1.5 ps at FF on six ``dm_in`` bits into
 ``u_dm_north``. With that layout the north neighbour must keep ``dm_in``
-stable for at least 1.5 ps after the clock edge reaches the block's
-registers.
+stable for at least 1.5 ps after the clock edge reaches the registers of the
+block.
 
 Power
 -----
 
-The block's power at sign-off is 97.3 mW (run signoff-4), an estimate because
-the macros have typical-only models. It was computed at the SS corner in func
-mode, with ``clk`` at 1.176 ns and ``reg_clk`` at 2.352 ns, on the final
-netlist with extracted parasitics. The activity of every pin comes from the
-testbench's workload run on that netlist over its whole 10.7 us (run
+The power of the block at sign-off is 97.3 mW (run signoff-4), an estimate
+because the macros have typical-only models. It was computed at the SS corner
+in func mode, with ``clk`` at 1.176 ns and ``reg_clk`` at 2.352 ns, on the
+final netlist with extracted parasitics. The activity of all pins comes from
+the workload run of the testbench on that netlist over its whole 10.7 us (run
 signoff-4). That run sends 4,000 commands back to back, one every two cycles,
 over 32 nexuses, with the controllers answering after short delays and
 repeating 2% of their completions, and with one path lost and restored in the
-middle. It also puts new random data on ``dm_in`` in every cycle, so each bus
+middle. It also puts new random data on ``dm_in`` in each cycle, so each bus
 bit toggles in half of the cycles. Glitches are not counted.
 
 .. list-table:: Power by group (run signoff-4)
@@ -338,8 +338,8 @@ bit toggles in half of the cycles. Glitches are not counted.
 
    * - Group
      - Power
-   * - Macros, with the specification's 2.0 mW per 256x128 and 1.2 mW per
-       256x64 macro (39.2 mW in all)
+   * - Macros, with the 2.0 mW per 256x128 and 1.2 mW per 256x64 macro of
+       the specification (39.2 mW in all)
      - 55.3 mW
    * - Combinational cells
      - 18.2 mW
@@ -350,8 +350,9 @@ bit toggles in half of the cycles. Glitches are not counted.
    * - Total
      - 97.3 mW
 
-In bist all 22 macros are clocked in every cycle, which is the block's highest
-power. The macros alone then draw about 92 mW by the specification's estimate.
+In bist all 22 macros are clocked in each cycle, which gives the highest
+power of the block. The macros alone then draw about 92 mW by the estimate of
+the specification.
 No power run or IR check covers bist.
 
 Power grid and bumps
@@ -359,14 +360,14 @@ Power grid and bumps
 
 No signal of the block goes above M7. M1 and M2 rails feed M5 straps at a
 pitch of 10.8 um, and the main mesh is on M8 (east-west) and M9 (north-south),
-1.6 um straps with one strap of each rail every 6.4 um. The M9 straps are the
-block's power pins. The block occupies every layer up to M9, so chip wiring
-must go around it.
+1.6 um straps with one strap of each rail at a pitch of 6.4 um. The M9 straps
+are the power pins of the block. The block occupies all layers up to M9, so
+chip wiring must go around it.
 
-The static IR drop is judged with each rail fed from the chip's bumps directly
-over the block, on a 50 um pitch for each rail. Each bump is a 16 um pad, and
-every M9 strap of its rail that crosses the pad is fed at the pad's centre
-line and 6 um either side of it. The feed points are generated from the power
+The static IR drop is judged with each rail fed from chip bumps directly over
+the block, on a 50 um pitch for each rail. Each bump is a 16 um pad, and each
+M9 strap of its rail that crosses the pad is fed at the centre line of the
+pad and 6 um either side of it. The feed points are generated from the power
 grid by ``make bumps``.
 
 .. list-table:: Bump centres, in um from the die's lower-left corner
@@ -378,13 +379,13 @@ grid by ``make bumps``.
      - Bumps
      - Feed points
    * - VDD
-     - 25 to 325, every 50
-     - 25 to 175, every 50
+     - 25 to 325, pitch 50
+     - 25 to 175, pitch 50
      - 28
      - 204
    * - VSS
-     - 50 to 350, every 50
-     - 50 to 200, every 50
+     - 50 to 350, pitch 50
+     - 50 to 200, pitch 50
      - 28
      - 204
 
@@ -392,15 +393,15 @@ At the workload's power the drop is 1.87% (11.8 mV) on VDD and 1.86% (11.7 mV)
 on VSS, against the limit of 3% (18.9 mV at 0.63 V) (run signoff-4). These are
 estimates, since the power is. The figure holds only for a chip that puts its
 bumps on this grid. Each feed point is an ideal supply, so the drop in the
-package, the bumps and the chip's own metal up to the M9 straps is not in it.
-The 3% is the block's share, and the chip must budget its own drop separately,
-since the two add.
+package, the bumps and the chip metal up to the M9 straps is not in it. The
+3% is the part of the limit that the block takes, and the chip must budget its
+drop up to the bumps separately, since the two add.
 
 Modes and test
 --------------
 
-``test_mode``, ``scan_en`` and ``mbist_mode`` are constants in every mode of
-the block's constraints, so their own delays are not timed. They must come
+``test_mode``, ``scan_en`` and ``mbist_mode`` are constants in all modes of
+the constraints, so their delays are not timed. They must come
 from static chip test controls and settle before the mode is used.
 
 .. list-table::
@@ -440,25 +441,25 @@ from static chip test controls and settle before the mode is used.
      - 0
      - tester clock
      - ``scan_en`` low between shifts, with the macro bypass on. Not a mode
-       of the block's constraints, so untimed.
+       of the constraints, so untimed.
 
 In bist March C- runs on all 22 macros at 850 MHz. ``mbist_done`` rises 5,124
 cycles after the start, and ``mbist_fail`` and the MBIST and MBIST_MAP
 registers are valid from then on. BIST is left under ``rst_n`` in the same
 way, and the nexus table must then be reloaded, because the test overwrites
-every macro. The testbench's BIST run measures 5,124 cycles and passes on the
-RTL and on the final netlist, as does its run with planted faults, which
-flags exactly the faulty macros (run signoff-4).
+all macros. The BIST run of the testbench measures 5,124 cycles and passes on
+the RTL and on the final netlist, as does its run with planted faults, which
+flags the faulty macros and no others (run signoff-4).
 
-In test mode (``test_mode`` 1) the resets come straight from the pins and every
-collar drives its macro's read data from the macro's own inputs, so the logic
+In test mode (``test_mode`` 1) the resets come straight from the pins and each
+collar drives the read data of its macro from the macro inputs, so the logic
 around each macro is observable. The 16 chains run from ``scan_in`` to
 ``scan_out`` and are 788 or 789 flops long, with one lockup
 latch where a chain passes from the ``reg_clk`` flops to the ``clk`` flops
 (run signoff-4). Every scan flop inverts, because the ASAP7 scan flop has
 only an inverted output. A bit therefore reaches ``scan_out`` after N shifts,
-complemented when the chain length N is odd, and the scan stage's chain
-report gives each chain's length and polarity. The shift simulation through
+complemented when the chain length N is odd. The chain report of the scan
+stage gives the length and polarity of each chain. The shift simulation through
 all 16 chains passes on the final netlist at 10 ns (run signoff-4). The RTL
 has no chains, and its ``scan_out`` is 0. No capture patterns come with the
 block.
@@ -471,23 +472,23 @@ Figures from typical SRAM models
 --------------------------------
 
 The SRAM macros have one Liberty view, typical at 0.7 V and 25 C, which is used
-at every corner with 10% OCV instead of the 5% of the standard cells. These
+at all corners with 10% OCV instead of the 5% of the standard cells. These
 figures rest on it and are estimates:
 
-* the timing of every path that starts or ends at a macro, at every corner
-  of sign-off and of the block's Liberty
+* the timing of all paths that start or end at a macro, at all corners of
+  sign-off and of the Liberty view of the block
 * the macro clock advance against the flops
 * the power (97.3 mW, run signoff-4) and the static IR drop (1.87% and 1.86%,
   run signoff-4)
-* the power of bist (about 92 mW in the macros, the specification's estimate)
+* the power of bist (about 92 mW in the macros, estimated by the specification)
 
-The macros have no layout either. In the GDS they are empty cells, and the
-chip's merge must supply the macros' own layout.
+The macros have no layout either. In the GDS they are empty cells, and their
+layout must be merged in at chip level.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database of a clean checkout
+``make views`` builds the views from the final database of a clean checkout
 with the installed tools. Each view is read back once by a tool as it is
 built, so a view that does not load stops the build.
 
@@ -508,7 +509,7 @@ built, so a view that does not load stops the build.
      - abstract with the pins and obstructions
    * - Liberty
      - timing model in func mode at SS, TT and FF. Its inputs are driven
-       ideally, so the chip adds its own drivers
+       ideally, so the chip adds its drivers
    * - SPEF
      - extracted parasitics at each corner
    * - SDC
@@ -522,6 +523,6 @@ Pin orders
 The pin orders are generated from the final database with the other views,
 one file per edge (west, east, north and south). Each line gives a pin, its
 direction, its layer and the centre of its shape as x and y offsets in um
-from the die's lower-left corner. A neighbour takes its own pin positions from
+from the die's lower-left corner. A neighbour takes its pin positions from
 the file of the edge it shares with the block. On the north and south edges
 bit i of ``dm_in`` and bit i of ``dm_out`` have the same x.
