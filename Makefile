@@ -210,18 +210,8 @@ $(PNR)/final.gds: $(PNR)/final.odb $(PNR)/klayout.lyt flow/gds_patch.py flow/gds
 	mv $@.patched.gds $@
 
 # Hand-off views
-# Each corner's timing model comes from a session of its own, since with several corners
-# loaded the fast model takes the slow clock-to-output delays.
-VIEWS := build/views
-.PHONY: views
-views: $(VIEWS)/tickseed_slow.lib $(VIEWS)/tickseed_typical.lib $(VIEWS)/tickseed_fast.lib $(PNR)/final.gds
-	cp $(PNR)/final.gds $(PNR)/final.v $(VIEWS)/
-	cp constraints/*.sdc $(VIEWS)/
-
-$(VIEWS)/tickseed_%.lib: flow/views.tcl flow/extract.tcl $(PNR)/final.odb
-	@mkdir -p $(VIEWS)
-	INPUT_DB=$(PNR)/final.odb SDC_FILE=$(SDC_FUNC) VIEWS_DIR=$(VIEWS) CORNER=$* \
-	  $(OPENROAD_ROUTE) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log; test $${PIPESTATUS[0]} -eq 0
+# Each view is written from the final layout and read back once (scripts/views.mk).
+include scripts/views.mk
 
 # Sign-off
 # The whole sign-off run on the final layout, then the project's own checks of what it

@@ -82,7 +82,7 @@ the same x, in a band of about 54 um near the middle of the block's width,
 with the pins alternating between M5 and M7. The neighbour to the north must
 place its outputs, and the neighbour to the south its inputs, in the same
 order at the same x, so that the bus runs straight through. The exact x and
-layer of each pin are in the block's LEF. The block adds exactly two cycles
+layer of each pin are in the pin orders (Pin orders) and in the block's LEF. The block adds exactly two cycles
 of latency in func and bist modes and through either reset, and the bus is not
 reset. Each side of the bus has 530 ps of the period outside the block.
 
@@ -144,23 +144,116 @@ block's highest power.
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout and the installed tools.
+``make views`` writes every view of the final layout into ``build/views/``
+and reads each one back once with a tool that uses it. The target fails when
+a read-back fails or when the committed pin orders differ from the layout.
+``make views-cases`` breaks one view at a time in a copy and shows that its
+read-back fails on it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-   * - GDS
-     - routed layout of the block at the fixed outline
-   * - LEF
-     - abstract with pins, including the data mover pin band, and
-       obstructions
-   * - Liberty
-     - timing model of the block at the sign-off corners
-   * - Netlist
-     - scan- and BIST-inserted gate-level Verilog
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints by mode (func, bist, shift)
+     - Files
+     - Read back by
+   * - Routed database at the fixed outline
+     - ``tickseed.odb``, ``tickseed.def``
+     - OpenROAD reads each, and both give the same die, core, rows,
+       instances, fixed macros, ports and connections, with no net left
+       without a wire
+   * - Netlist, scan and BIST inserted
+     - ``tickseed.v``
+     - Yosys against the kit's Liberty, with as many cells as the layout has
+       instances and all 22 macros
+   * - Netlist for simulation
+     - ``tickseed_sim.f``, naming ``tickseed.v``, cell models built from the
+       Liberty (``tickseed_cells.v``), the empty fillers and taps, the clock
+       gate and the SRAM models of the testbench
+     - Icarus elaborates it with ``tickseed`` as the top, without a warning
+   * - GDS, as sign-off judges it
+     - ``tickseed.gds``
+     - KLayout finds one top cell ``tickseed`` at the die's extent, with
+       every component of the DEF placed in it
+   * - Abstract
+     - ``tickseed.lef``
+     - OpenROAD with the technology LEF: the size of the die, signal pins on
+       M4 to M7, supply pins on M8 and M9, obstructions on M1 to M7 only
+   * - Timing models, functional mode
+     - ``tickseed_slow.lib``, ``tickseed_typical.lib``, ``tickseed_fast.lib``
+     - OpenROAD with the abstract: the same pins and directions, and a
+       wrapper of one instance timed at each corner, where every pin has an
+       arc but the ones listed below
+   * - Parasitics
+     - ``tickseed_slow.spef``, ``tickseed_typical.spef``,
+       ``tickseed_fast.spef``
+     - OpenSTA with the netlist, every driver with a load annotated
+   * - Constraints by mode
+     - ``tickseed_func.sdc``, ``tickseed_bist.sdc``, ``tickseed_shift.sdc``
+     - OpenSTA on the netlist, with no object unmatched and ``check_setup``
+       clean
+
+The simulation file list names its files from the project's root and reads
+with ``-f`` in Icarus or Verilator.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty file comes from a session of its own, because with several
+corners loaded the fast model takes the slow clock-to-output delays. The
+models hold the functional mode, with the block's own timing from each port
+to its registers and from the registers to each output. They rest on the
+following:
+
+* The parasitics extracted from the routed block. ASAP7 has one set of
+  extraction rules, so the three SPEF files are one extraction under the
+  names of the three corners.
+* The kit's cell Liberty at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+  (0.77 V, 0 C). The SRAM Liberty has a typical view only, so every arc
+  through a macro or its clock is an estimate at SS and FF.
+* No OCV derate, port delay or port load, which ``write_timing_model`` sets
+  aside. The parent applies its own derates, 5% on cells and nets and 10% on
+  the SRAM paths.
+* The func constraints as chip integration reads them, without the driving
+  cell on ``clk`` and ``reg_clk``, because ``write_timing_model`` would add
+  that cell's delay to every arc. The data inputs keep their ``BUFx2``, so
+  their arcs hold the input slew that the block was timed with.
+
+The arcs count from the clock pins. Each clock pin also carries its insertion
+delay to the registers as a minimum and maximum clock tree path. OpenSTA
+takes an ideal clock at the block's registers through them, and a propagated
+clock at the pin.
+
+In the functional mode these pins have no arc: ``test_mode``, ``scan_en``
+and ``mbist_mode`` (constants of the mode), ``hc_last``, ``axi_wstrb``,
+``axi_awprot``, ``axi_arprot`` and bits 1 and 0 of ``axi_awaddr`` and
+``axi_araddr`` (never read), and bit 0 of ``axi_bresp`` and ``axi_rresp``
+(tied to 0).
+
+Constraints
+~~~~~~~~~~~
+
+The SDC of each mode is written by ``write_sdc`` after the mode's
+constraints have been read on the final layout with its parasitics. Each
+port delay therefore names the register nearest the mean clock arrival as
+its reference pin, and the files need none of the project's scripts. The
+reasons for each exception stand in the project's constraints, which the
+header of each file names. ``reg_clk`` is defined at twice the period of
+``clk`` with both clocks rising at 0 and no clock groups, so the two are
+timed as one synchronous source (Clocks).
+
+Pin orders
+----------
+
+``doc/pins/`` holds one file for each neighbour, written from the final
+database by ``make pin-orders``: ``west.txt`` for the translation layer
+(host command and status, AXI, clocks, resets and test pins), ``east.txt``
+for the queue engines of A and B (``sqa_``, ``cqa_``, ``sqb_``, ``cqb_`` and
+``path_up``), ``north.txt`` for the data mover's upstream neighbour
+(``dm_in``) and ``south.txt`` for its downstream neighbour (``dm_out``). Each
+line gives a pin, its direction, its layer and the centre of its shape from
+the die's lower-left corner in um, in order along the edge: north to south on
+the west and east edges, west to east on the north and south edges.
+
+The pins are placed by the floorplan, so the files hold for every later
+layout. ``make views`` fails when a fresh copy from the final database
+differs from the committed one.

@@ -1,0 +1,29 @@
+// Fillers and taps of the final netlist, which have no function and no Liberty
+
+(* blackbox *)
+module FILLER_ASAP7_75t_R ();
+endmodule
+
+(* blackbox *)
+module FILLER_ASAP7_75t_L ();
+endmodule
+
+(* blackbox *)
+module FILLER_ASAP7_75t_SL ();
+endmodule
+
+(* blackbox *)
+module FILLERxp5_ASAP7_75t_R ();
+endmodule
+
+(* blackbox *)
+module FILLERxp5_ASAP7_75t_L ();
+endmodule
+
+(* blackbox *)
+module FILLERxp5_ASAP7_75t_SL ();
+endmodule
+
+(* blackbox *)
+module TAPCELL_ASAP7_75t_R ();
+endmodule

@@ -77,7 +77,8 @@ protocol models. Put `build/` on a disk with room for about 10 GB.
 | `make synth` | ORFS synthesis at the slow corner into `build/synth/` |
 | `make floorplan`, `pdn`, `place`, `scan` | our own stages into `build/pnr/`; each redoes its work only when the content of its inputs changes. `make scan` also writes the scan-inserted netlist `build/pnr/5_scan.v` |
 | `make cts`, `groute`, `route`, `repair`, `reroute`, `eco`, `finish`, `gds` | clock trees, global route (stops on any overflow), detailed route, the ECO repair on the routed block's extracted parasitics with every net guided again, a second detailed route of the whole block, threshold-voltage swaps timed in the sign-off modes, fill and the final database, DEF and netlist, and the GDS by KLayout (with the wires that its DEF reader reshaped added back from the database). `FIRST_ROUTE=single ECO_INPUT=build/pnr/8_route.odb` routes once with more passes and takes that route straight to the swaps |
-| `make views` | hand-off views in `build/views/`: Liberty at each corner (one session each), LEF, SPEF, SDC, netlist and GDS |
+| `make views` | hand-off views of the final layout in `build/views/`: database and DEF, the netlist and a file list for simulation, GDS, abstract LEF, Liberty and SPEF at each corner, SDC of each mode, each read back once by a tool that uses it, and the committed pin orders in `doc/pins/` held to the layout |
+| `make views-cases`, `pin-orders` | each view's read-back failing on a broken copy, and the pin orders written afresh into `doc/pins/` |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the own checks (`own-checks`) |
 | `make scan-shift`, `xprop-reset`, `sim-cases` | the shift simulation through every chain and the four-state check after reset (Icarus), and both failing on broken netlists |
 | `make metrics`, `metrics-cases` | utilization and outline, clock arrivals, skew and advances, SLVT share and scan chains on the final database, and each failing on a bad input |
