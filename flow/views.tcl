@@ -48,6 +48,8 @@ close $handle
 puts "constraints: $::env(SDC_FILE) without the driving cells of $clock_ports"
 read_sdc $model_sdc
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# The model must be the session's first timing update. One before it leaves the port
+# loads and derates in the model (on the final layout: 5 fF more on every input pin and
+# 18 ps more clock to output at axi_arready), and slack reported after it differs from
+# the same session's slack before (hold at FF -4.7 ps against +3.5 ps).
 write_timing_model -library_name tickseed_$corner -cell_name tickseed $::env(OUTPUT_LIB)

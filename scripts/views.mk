@@ -26,9 +26,14 @@ VIEW_READ_BACKS := layout netlist simulation gds $(VIEW_CORNERS:%=model_%) $(VIE
 # Every read-back runs (make -k), and the target fails after the last if any failed.
 views: $(VIEW_FILES) $(VIEWS)/pins.stamp
 	@failed=""; \
-	$(MAKE) --no-print-directory -k $(VIEW_READ_BACKS:%=$(VIEW_CHECKS)/%.pass); \
+	$(MAKE) -s --no-print-directory -k $(VIEW_READ_BACKS:%=$(VIEW_CHECKS)/%.pass) > $(VIEW_CHECKS).log 2>&1; \
 	for check in $(VIEW_READ_BACKS); do \
-	  [ -f $(VIEW_CHECKS)/$$check.pass ] || failed="$$failed $$check"; \
+	  if [ -f $(VIEW_CHECKS)/$$check.pass ]; then \
+	    grep -h '^PASS' $(VIEW_CHECKS)/$$check*.log; \
+	  else \
+	    grep -h '^FAIL' $(VIEW_CHECKS)/$$check*.log 2>/dev/null; \
+	    echo "FAIL read-back $$check, see $(VIEW_CHECKS).log"; failed="$$failed $$check"; \
+	  fi; \
 	done; \
 	scripts/views/compare_pins.sh $(VIEWS)/pins || failed="$$failed pin_orders"; \
 	if [ -n "$$failed" ]; then echo "views failed:$$failed"; exit 1; fi; \
@@ -60,6 +65,7 @@ $(VIEWS)/tickseed_sim.f: $(VIEWS)/tickseed.v scripts/sim/cell_models.tcl scripts
 
 # Abstract
 $(VIEWS)/tickseed.lef: flow/views_lef.tcl $(LAYOUT_STAMP)
+	@rm -f $@
 	INPUT_DB=$(PNR)/final.odb OUTPUT_LEF=$@.tmp \
 	  $(OPENROAD) flow/views_lef.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
 	mv $@.tmp $@
@@ -67,6 +73,7 @@ $(VIEWS)/tickseed.lef: flow/views_lef.tcl $(LAYOUT_STAMP)
 # Parasitics
 # ASAP7 has one set of extraction rules, so one extraction serves every corner.
 $(VIEWS)/tickseed_slow.spef: flow/spef.tcl flow/extract.tcl flow/corners.tcl $(LAYOUT_STAMP)
+	@rm -f $@
 	INPUT_DB=$(PNR)/final.odb OUTPUT_SPEF=$@.tmp \
 	  $(OPENROAD) flow/spef.tcl > $(VIEWS)/spef.log 2>&1 || { tail -20 $(VIEWS)/spef.log; exit 1; }
 	mv $@.tmp $@
@@ -76,6 +83,7 @@ $(VIEWS)/tickseed_typical.spef $(VIEWS)/tickseed_fast.spef: $(VIEWS)/tickseed_sl
 # Constraints by mode, as chip integration reads them
 $(VIEWS)/tickseed_%.sdc: flow/views_sdc.tcl flow/corners.tcl flow/checks.tcl $(wildcard constraints/*.sdc) \
     $(VIEWS)/tickseed_slow.spef $(LAYOUT_STAMP)
+	@rm -f $@
 	MODE=$* INPUT_DB=$(PNR)/final.odb SPEF_FILE=$(VIEWS)/tickseed_slow.spef SDC_FILE=constraints/$*.sdc \
 	  OUTPUT_SDC=$@.tmp $(OPENROAD) flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
@@ -83,11 +91,11 @@ $(VIEWS)/tickseed_%.sdc: flow/views_sdc.tcl flow/corners.tcl flow/checks.tcl $(w
 
 # Timing models, one corner per session
 $(VIEWS)/tickseed_%.lib: flow/views.tcl $(VIEWS)/tickseed_func.sdc $(VIEWS)/tickseed_%.spef $(LAYOUT_STAMP)
+	@rm -f $@
 	@mkdir -p $(VIEWS)/work
 	CORNER=$* INPUT_DB=$(PNR)/final.odb SPEF_FILE=$(VIEWS)/tickseed_$*.spef SDC_FILE=$(VIEWS)/tickseed_func.sdc \
 	  MODEL_SDC=$(VIEWS)/work/model_$*.sdc OUTPUT_LIB=$@.tmp \
 	  $(OPENROAD) flow/views.tcl > $(VIEWS)/lib_$*.log 2>&1 || { tail -20 $(VIEWS)/lib_$*.log; exit 1; }
-	grep '^worst slack' $(VIEWS)/lib_$*.log
 	mv $@.tmp $@
 
 # Pin orders
@@ -117,9 +125,9 @@ $(VIEW_CHECKS)/layout.pass: scripts/views/read_layout.tcl $(VIEWS)/tickseed.odb 
 	@rm -f $@
 	$(call read_back,layout_odb,env LAYOUT=$(VIEWS)/tickseed.odb SUMMARY=$(VIEW_CHECKS)/layout_odb.summary $(OPENROAD) scripts/views/read_layout.tcl)
 	$(call read_back,layout_def,env LAYOUT=$(VIEWS)/tickseed.def SUMMARY=$(VIEW_CHECKS)/layout_def.summary $(OPENROAD) scripts/views/read_layout.tcl)
-	@diff $(VIEW_CHECKS)/layout_odb.summary $(VIEW_CHECKS)/layout_def.summary \
-	  || { echo "FAIL read-back layout: the database and the DEF differ"; exit 1; }
-	@echo "PASS layout: the database and the DEF agree"
+	@diff $(VIEW_CHECKS)/layout_odb.summary $(VIEW_CHECKS)/layout_def.summary > $(VIEW_CHECKS)/layout.log \
+	  || { echo "FAIL read-back layout: the database and the DEF differ" | tee -a $(VIEW_CHECKS)/layout.log; exit 1; }
+	@echo "PASS layout: the database and the DEF agree" | tee $(VIEW_CHECKS)/layout.log
 	@touch $@
 
 # The netlist holds as many cells as the layout has instances.
@@ -191,7 +199,7 @@ views-cases: $(VIEW_FILES) $(VIEW_CHECKS)/layout.pass
 	  LEF_FILE=$$cases/tickseed.lef LIB_FILE=$(VIEWS)/tickseed_slow.lib SDC_FILE=$(VIEWS)/tickseed_func.sdc \
 	  DEF_FILE=$(VIEWS)/tickseed.def WORK=$$cases/model $(OPENROAD) scripts/views/read_model.tcl || exit 1; \
 	cat $(VIEWS)/tickseed_func.sdc tests/cases/sdc_unmatched.sdc > $$cases/tickseed_func.sdc; \
-	expect_fail sdc_unmatched '^FAIL .*warnings' NETLIST=$(VIEWS)/tickseed.v SDC_FILE=$$cases/tickseed_func.sdc \
+	expect_fail sdc_unmatched "port 'no_such_port' not found" NETLIST=$(VIEWS)/tickseed.v SDC_FILE=$$cases/tickseed_func.sdc \
 	  sta -no_init -exit scripts/views/read_sdc.tcl || exit 1; \
 	awk -v net=hs_valid -f tests/cases/views_spef_dropped_net.awk $(VIEWS)/tickseed_slow.spef $(VIEWS)/tickseed_slow.spef \
 	  > $$cases/tickseed_slow.spef || exit 1; \
@@ -209,7 +217,9 @@ views-cases: $(VIEW_FILES) $(VIEW_CHECKS)/layout.pass
 	  || { echo "moved_pin: the bad database was not written, see $$cases/moved_pin.log"; exit 1; }; \
 	DATABASE=$$cases/moved_pin.odb OUTPUT_DIR=$$cases/pins $(OPENROAD) scripts/pin_orders.tcl > $$cases/pins.log 2>&1 \
 	  || { echo "moved_pin: no pin orders written, see $$cases/pins.log"; exit 1; }; \
-	expect_fail moved_pin '^FAIL pin order south: .* at dm_out\[10\] $$' scripts/views/compare_pins.sh $$cases/pins || exit 1; \
-	grep -q '^FAIL pin order west: .* at hc_valid $$' $$cases/moved_pin.check \
-	  && test $$(grep -c '^FAIL' $$cases/moved_pin.check) -eq 2 \
+	expect_fail moved_pin '^FAIL pin order (west|south): .* at (hc_valid|dm_out\[10\])$$' \
+	  scripts/views/compare_pins.sh $$cases/pins || exit 1; \
+	test $$(grep -c '^FAIL' $$cases/moved_pin.check) -eq 2 \
+	  && grep -q '^FAIL pin order west: .* at hc_valid$$' $$cases/moved_pin.check \
+	  && grep -q '^FAIL pin order south: .* at dm_out\[10\]$$' $$cases/moved_pin.check \
 	  || { echo "moved_pin: the comparison did not fail at hc_valid and dm_out[10] alone"; exit 1; }

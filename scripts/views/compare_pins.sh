@@ -12,7 +12,7 @@ for edge in west east north south; do
   elif ! diff -u "$committed/$edge.txt" "$fresh/$edge.txt" > "$fresh/$edge.diff"; then
     grep '^[-+][^-+]' "$fresh/$edge.diff" | head -10
     echo "FAIL pin order $edge: $committed/$edge.txt differs from the layout at" \
-      "$(grep '^[-+][^-+]' "$fresh/$edge.diff" | awk '{print $1}' | tr -d '+-' | sort -u | tr '\n' ' ')"
+      "$(grep '^[-+][^-+]' "$fresh/$edge.diff" | awk '{print substr($1, 2)}' | sort -u | xargs)"
     failed=1
   else
     echo "PASS pin order $edge: $committed/$edge.txt equals the layout"
