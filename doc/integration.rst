@@ -192,8 +192,8 @@ read-back fails on it.
      - OpenSTA on the netlist, with no object unmatched and ``check_setup``
        clean
 
-The simulation file list names its files from the project's root and reads
-with ``-f`` in Icarus or Verilator.
+The simulation file list names its files from the project's root and is read
+with ``-f`` by Icarus.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -211,8 +211,7 @@ following:
   (0.77 V, 0 C). The SRAM Liberty has a typical view only, so every arc
   through a macro or its clock is an estimate at SS and FF.
 * No OCV derate, port delay or port load, which ``write_timing_model`` sets
-  aside. The parent applies its own derates, 5% on cells and nets and 10% on
-  the SRAM paths.
+  aside. The parent applies its own derates to the model's arcs.
 * The func constraints as chip integration reads them, without the driving
   cell on ``clk`` and ``reg_clk``, because ``write_timing_model`` would add
   that cell's delay to every arc. The data inputs keep their ``BUFx2``, so
@@ -221,7 +220,9 @@ following:
 The arcs count from the clock pins. Each clock pin also carries its insertion
 delay to the registers as a minimum and maximum clock tree path. OpenSTA
 takes an ideal clock at the block's registers through them, and a propagated
-clock at the pin.
+clock at the pin. In run views-1 the registers saw ``clk`` 322 to 511 ps
+after its pin at SS, so the chip must feed the block's clock pins ahead of
+the neighbours' registers by about that much, as the port budgets assume.
 
 In the functional mode these pins have no arc: ``test_mode``, ``scan_en``
 and ``mbist_mode`` (constants of the mode), ``hc_last``, ``axi_wstrb``,

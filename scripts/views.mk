@@ -89,7 +89,9 @@ $(VIEWS)/tickseed_%.sdc: flow/views_sdc.tcl flow/corners.tcl flow/checks.tcl $(w
 	  || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
 	mv $@.tmp $@
 
-# Timing models, one corner per session
+# Timing models
+# Each corner has a session of its own, since with several corners loaded the fast model
+# takes the slow clock-to-output delays.
 $(VIEWS)/tickseed_%.lib: flow/views.tcl $(VIEWS)/tickseed_func.sdc $(VIEWS)/tickseed_%.spef $(LAYOUT_STAMP)
 	@rm -f $@
 	@mkdir -p $(VIEWS)/work
