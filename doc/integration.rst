@@ -198,7 +198,7 @@ with ``-f`` by Icarus.
 Timing models
 ~~~~~~~~~~~~~
 
-Each Liberty file comes from a session of its own, because with several
+Each Liberty file comes from an OpenROAD run of its own, because with several
 corners loaded the fast model takes the slow clock-to-output delays. The
 models hold the functional mode, with the block's own timing from each port
 to its registers and from the registers to each output. They rest on the

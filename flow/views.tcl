@@ -48,8 +48,8 @@ close $handle
 puts "constraints: $::env(SDC_FILE) without the driving cells of $clock_ports"
 read_sdc $model_sdc
 
-# The model must be the session's first timing update. One before it leaves the port
+# The model must be the run's first timing update. An update before it leaves the port
 # loads and derates in the model (on the final layout: 5 fF more on every input pin and
 # 18 ps more clock to output at axi_arready), and slack reported after it differs from
-# the same session's slack before (hold at FF -4.7 ps against +3.5 ps).
+# the slack before it (hold at FF -4.7 ps against +3.5 ps).
 write_timing_model -library_name tickseed_$corner -cell_name tickseed $::env(OUTPUT_LIB)

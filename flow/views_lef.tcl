@@ -7,7 +7,7 @@ set mesh_layers {M8 M9}
 
 # Supply pins on both mesh layers
 # The power grid stage gives the supplies pins on the M9 straps only. The M8 straps join
-# them here, and every M8 and M9 wire then leaves the session's copy of the database, so
+# them here, and every M8 and M9 wire then leaves the database in memory, so
 # that the abstract blocks M1 to M7 and leaves the mesh layers to the supply pins. Nothing
 # is written back to the database.
 foreach net [$block getNets] {
@@ -60,6 +60,6 @@ foreach box $doomed {
   odb::dbSBox_destroy $box
 }
 set removed [llength $doomed]
-puts "removed $removed mesh wires and vias from the session's copy"
+puts "removed $removed mesh wires and vias from the database in memory"
 
 write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)

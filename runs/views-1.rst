@@ -37,9 +37,9 @@ clock trees. The abstract carries 34 M8 straps of each supply beside the M9 pins
 Timing model
 ------------
 
-The first models came from a session that reported its worst slack before
+The first models came from a run that reported its worst slack before
 ``write_timing_model``. That timing update stayed in the model, although the command sets
-the port loads and derates aside. Written as the session's first timing update, the model
+the port loads and derates aside. Written as the run's first timing update, the model
 changed as follows (SS):
 
 .. list-table::
@@ -57,7 +57,7 @@ changed as follows (SS):
 
 The 5 fF difference is exactly the load that the constraints put on every input. Slack
 reported after the model differed too (hold at FF -4.7 ps against +3.5 ps before it), so
-the session now reports none and the read-back stands for it.
+the views now report none and the read-back stands for it.
 
 The read-back times a wrapper of one instance with nothing outside the block and the
 clocks taken at the pins. Some of its lines (ps):

@@ -90,7 +90,7 @@ $(VIEWS)/tickseed_%.sdc: flow/views_sdc.tcl flow/corners.tcl flow/checks.tcl $(w
 	mv $@.tmp $@
 
 # Timing models
-# Each corner has a session of its own, since with several corners loaded the fast model
+# Each corner has an OpenROAD run of its own, since with several corners loaded the fast model
 # takes the slow clock-to-output delays.
 $(VIEWS)/tickseed_%.lib: flow/views.tcl $(VIEWS)/tickseed_func.sdc $(VIEWS)/tickseed_%.spef $(LAYOUT_STAMP)
 	@rm -f $@

@@ -1,4 +1,4 @@
-# Cell and SRAM Liberty of one corner, for the read-back sessions
+# Cell and SRAM Liberty of one corner, for the read-backs
 
 proc read_corner_liberty {tag {corner ""}} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -13,7 +13,7 @@ proc read_corner_liberty {tag {corner ""}} {
   read_liberty {*}$where $lib_dir/fakeram_256x64.lib
 }
 
-# Every file that a session reads must be there, so a missing view fails as such.
+# Every file that a read-back reads must be there, so a missing view fails as such.
 proc require_files {args} {
   foreach file $args {
     if {![file readable $file] || [file size $file] == 0} {

@@ -1,7 +1,7 @@
-# Final netlist linked by OpenSTA, for the read-back sessions
+# Final netlist linked by OpenSTA, for the read-backs
 
 # Fillers and taps have no Liberty and link as black boxes. Any other cell that the
-# Liberty lacks fails the session.
+# Liberty lacks fails the read-back.
 proc link_final_netlist {netlist} {
   sta::redirect_string_begin
   read_verilog $netlist
