@@ -6,8 +6,8 @@ ECO_INPUT=build/pnr/8_route.odb`` wrote from route-6 (333 threshold-voltage swap
 the finishing stage's own report func setup -13.4 ps and hold +2.8 ps). We ran ``make
 views -j4 THREADS=1`` and ``make views-cases`` of this commit on it. From an empty
 ``build/views/`` the views took 10 min 46 s while a sign-off run shared the machine (load
-about 17 on 15 cores). After a change to the model script alone
-they took 2 min 29 s.
+about 17 on 15 cores), and 9 min 38 s on the scripts of this commit. After a change to the
+model script alone they took 2 min 29 s, and ``make views-cases`` took 3 min 5 s.
 
 Every read-back passed, and so did the comparison of the committed pin orders:
 
