@@ -1,15 +1,27 @@
-# Gate-level simulations of the final netlist: scan shift and control outputs after reset
+# Gate-level simulations of the final netlist (scan shift, control outputs after reset, March C-)
+# and March C- on the RTL
 
 NETLIST ?= build/pnr/final.v
 CHAINS ?= build/pnr/reports/scan_chains.rpt
 SIM_CHECKS := build/sim_checks
+SIM_THREADS ?= 3
 
-.PHONY: scan-shift xprop-reset sim-cases
+.PHONY: scan-shift xprop-reset bist-rtl bist-netlist sim-cases bist-cases
 
 scan-shift:
 	@mkdir -p $(SIM_CHECKS)
 	NETLIST=$(NETLIST) CHAINS=$(CHAINS) WORK=$(SIM_CHECKS)/scan_shift \
 	  scripts/sim/scan_shift.sh 2>&1 | tee $(SIM_CHECKS)/scan_shift.log; test $${PIPESTATUS[0]} -eq 0
+
+bist-rtl:
+	@mkdir -p $(SIM_CHECKS)
+	DESIGN=rtl THREADS=$(SIM_THREADS) WORK=$(SIM_CHECKS)/bist_rtl \
+	  scripts/sim/bist.sh 2>&1 | tee $(SIM_CHECKS)/bist_rtl.log; test $${PIPESTATUS[0]} -eq 0
+
+bist-netlist:
+	@mkdir -p $(SIM_CHECKS)
+	DESIGN=netlist NETLIST=$(NETLIST) THREADS=$(SIM_THREADS) WORK=$(SIM_CHECKS)/bist_netlist \
+	  scripts/sim/bist.sh 2>&1 | tee $(SIM_CHECKS)/bist_netlist.log; test $${PIPESTATUS[0]} -eq 0
 
 xprop-reset:
 	@mkdir -p $(SIM_CHECKS)
@@ -40,3 +52,20 @@ sim-cases:
 	  || { echo "xprop_open_hs_valid: check did not fail on hs_valid alone"; exit 1; }
 	@echo "xprop_open_hs_valid: check failed as it must"
 	@grep '^FAIL' $(SIM_CHECKS)/cases/xprop_open_hs_valid.log
+
+# The fail flag of metadata bank 1 never sets in this copy, so of the four runs only the
+# second fault run, which plants a fault in that bank, may fail, and only on its map bit.
+bist-cases:
+	@mkdir -p $(SIM_CHECKS)/cases
+	@awk -v collar='u_meta.g_bank[1]' -f tests/cases/bist_stuck_fail_flag.awk $(NETLIST) \
+	  > $(SIM_CHECKS)/cases/bist_stuck_fail_flag.v
+	@if DESIGN=netlist NETLIST=$(SIM_CHECKS)/cases/bist_stuck_fail_flag.v THREADS=$(SIM_THREADS) \
+	    WORK=$(SIM_CHECKS)/cases/bist_stuck_fail_flag \
+	    scripts/sim/bist.sh > $(SIM_CHECKS)/cases/bist_stuck_fail_flag.log 2>&1; then \
+	  echo "bist_stuck_fail_flag: check passed a bad netlist"; exit 1; \
+	fi
+	@grep -qx 'FAIL bist: runs failed: fault_odd' $(SIM_CHECKS)/cases/bist_stuck_fail_flag.log \
+	  && grep -q '^FAIL fault: MBIST_MAP 0x285a5a .*expected 0x2a5a5a$$' $(SIM_CHECKS)/cases/bist_stuck_fail_flag.log \
+	  || { echo "bist_stuck_fail_flag: check did not fail on MBIST_MAP bit 17 alone"; exit 1; }
+	@echo "bist_stuck_fail_flag: check failed as it must"
+	@grep '^FAIL' $(SIM_CHECKS)/cases/bist_stuck_fail_flag.log

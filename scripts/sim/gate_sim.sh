@@ -26,20 +26,20 @@ run_limited() {
   return $status
 }
 
-prepare_simulation() {
-  local top=$1 testbench=$2
+# Cell models and the netlist as the simulators read them, in $work/cells.v and $work/netlist.v
+prepare_netlist() {
   require_file "$netlist"
-  for file in "$testbench" "$sim_dir/cell_models.tcl" "$sim_dir/sequential_cells.v" \
+  for file in "$sim_dir/cell_models.tcl" "$sim_dir/sequential_cells.v" \
       "$root/tb/macros/ICGx1_ASAP7_75t_R.v" "$sim_dir/clock_gates.v" \
       "$root/tb/macros/fakeram_256x128.v" "$root/tb/macros/fakeram_256x64.v"; do
     require_file "$file"
   done
   [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
-  for tool in yosys iverilog vvp timeout; do
+  for tool in yosys timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
   done
   mkdir -p "$work"
-  rm -f "$work/cells.v" "$work/netlist.v" "$work/simulation.vvp" "$work"/*.log
+  rm -f "$work/cells.v" "$work/netlist.v" "$work"/*.log
 
   # Cell models
   # The clock gate has no function in the Liberty, so its model comes with the SRAM models of the testbench.
@@ -51,9 +51,21 @@ prepare_simulation() {
   # Netlist without the physical-only cells, which are written without ports and have no model
   awk '!/^ *[A-Za-z0-9_]+ +[^ ]+ *\(\);$/' "$netlist" > "$work/netlist.v" || fail "cannot copy $netlist"
   grep -q '^module tickseed[ (]' "$work/netlist.v" || fail "$netlist has no module tickseed"
+}
+
+# Options after the testbench (a define, for example) go to the compiler.
+prepare_simulation() {
+  local top=$1 testbench=$2
+  shift 2
+  require_file "$testbench"
+  for tool in iverilog vvp timeout; do
+    command -v $tool > /dev/null || fail "$tool not found"
+  done
+  prepare_netlist
+  rm -f "$work/simulation.vvp"
 
   # Any warning of the elaboration (a port left open, a width mismatch) fails the check.
-  run_limited 600 "$work/compile.log" iverilog -g2012 -o "$work/simulation.vvp" -s "$top" \
+  run_limited 600 "$work/compile.log" iverilog -g2012 "$@" -o "$work/simulation.vvp" -s "$top" \
     "$testbench" "$work/netlist.v" "$work/cells.v" \
     "$root/tb/macros/ICGx1_ASAP7_75t_R.v" "$sim_dir/clock_gates.v" \
     "$root/tb/macros/fakeram_256x128.v" "$root/tb/macros/fakeram_256x64.v" \
