@@ -239,7 +239,7 @@ signoff: $(PNR)/final.gds $(PNR)/bumps.toml views
 	  wait $$run; verdict=$$?; cat $(SIGNOFF_OUT).log; \
 	  test $$verdict -eq 0 -a $$own -eq 0
 
-own-checks: scan-shift xprop-reset bist-rtl bist-netlist metrics
+own-checks: scan-shift scan-capture xprop-reset bist-rtl bist-netlist metrics
 
 # The check reads the stitched database, so the chains are held to their targets too.
 check-floorplan: $(PNR)/5_scan.odb

@@ -1,17 +1,22 @@
-# Gate-level simulations of the final netlist (scan shift, control outputs after reset, March C-)
-# and March C- on the RTL
+# Gate-level simulations of the final netlist (scan shift, scan capture, control outputs after
+# reset, March C-) and March C- on the RTL
 
 NETLIST ?= build/pnr/final.v
 CHAINS ?= build/pnr/reports/scan_chains.rpt
 SIM_CHECKS := build/sim_checks
 SIM_THREADS ?= 3
 
-.PHONY: scan-shift xprop-reset bist-rtl bist-netlist sim-cases bist-cases
+.PHONY: scan-shift scan-capture xprop-reset bist-rtl bist-netlist sim-cases bist-cases scan-capture-cases
 
 scan-shift:
 	@mkdir -p $(SIM_CHECKS)
 	NETLIST=$(NETLIST) CHAINS=$(CHAINS) WORK=$(SIM_CHECKS)/scan_shift \
 	  scripts/sim/scan_shift.sh 2>&1 | tee $(SIM_CHECKS)/scan_shift.log; test $${PIPESTATUS[0]} -eq 0
+
+scan-capture:
+	@mkdir -p $(SIM_CHECKS)
+	NETLIST=$(NETLIST) CHAINS=$(CHAINS) WORK=$(SIM_CHECKS)/scan_capture \
+	  scripts/sim/scan_capture.sh 2>&1 | tee $(SIM_CHECKS)/scan_capture.log; test $${PIPESTATUS[0]} -eq 0
 
 bist-rtl:
 	@mkdir -p $(SIM_CHECKS)
@@ -69,3 +74,20 @@ bist-cases:
 	  || { echo "bist_stuck_fail_flag: check did not fail on MBIST_MAP bit 17 alone"; exit 1; }
 	@echo "bist_stuck_fail_flag: check failed as it must"
 	@grep '^FAIL' $(SIM_CHECKS)/cases/bist_stuck_fail_flag.log
+
+# One XOR of the bypass of data bank 2 lane 1 is turned into an XNOR, so bit 77 of that
+# macro, and nothing else, must come out wrong.
+scan-capture-cases:
+	@mkdir -p $(SIM_CHECKS)/cases
+	@$(PYTHON_EXE) tests/cases/scan_broken_bypass.py $(NETLIST) $(SIM_CHECKS)/cases/scan_broken_bypass.v \
+	  'u_data.g_bank[2].g_lane[1].u_ram.u_macro' 77
+	@if NETLIST=$(SIM_CHECKS)/cases/scan_broken_bypass.v CHAINS=$(CHAINS) WORK=$(SIM_CHECKS)/cases/scan_broken_bypass \
+	    scripts/sim/scan_capture.sh > $(SIM_CHECKS)/cases/scan_broken_bypass.log 2>&1; then \
+	  echo "scan_broken_bypass: check passed a bad netlist"; exit 1; \
+	fi
+	@grep -q '^u_data.g_bank\[2\].g_lane\[1\] .*FAIL 1 wrong' $(SIM_CHECKS)/cases/scan_broken_bypass.log \
+	  && grep -q 'u_data.g_bank\[2\].g_lane\[1\] bit 77 ' $(SIM_CHECKS)/cases/scan_broken_bypass.log \
+	  && test $$(grep -c 'bits checked, FAIL' $(SIM_CHECKS)/cases/scan_broken_bypass.log) -eq 1 \
+	  || { echo "scan_broken_bypass: check did not fail on bit 77 of data bank 2 lane 1 alone"; exit 1; }
+	@echo "scan_broken_bypass: check failed as it must"
+	@grep -E 'FAIL|bit 77 ' $(SIM_CHECKS)/cases/scan_broken_bypass.log
