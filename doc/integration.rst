@@ -96,6 +96,92 @@ all macros, so software must reload the whole nexus table over AXI after a
 BIST run and before it sends commands. The block's 16 scan chains are
 balanced within 5% of each other and run from ``scan_in`` to ``scan_out``.
 
+Memory BIST on the tester
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester runs March C- from the test pins with ``clk`` at 850 MHz and
+``reg_clk`` at half that, as in functional mode. The pins alone give pass or
+fail, and the register bus is needed only to find the failing macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Step
+     - Pins
+     - Result
+   * - Enter
+     - ``test_mode`` 0, ``scan_en`` 0. ``rst_n`` low for at least 8 ``clk``
+       cycles, ``mbist_mode`` set to 1 while it is low, then ``rst_n`` high
+     - ``mbist_done`` and ``mbist_fail`` are 0
+   * - Start
+     - a rising edge on ``mbist_start``, or ``mbist_start`` held at 1
+       through the release of ``rst_n``
+     - all 22 macros are tested in parallel
+   * - Wait
+     - ``clk`` running, at most 20,000 cycles
+     - ``mbist_done`` rises at the edge that *Tickseed-MPF interface* gives
+       under BIST and scan, and stays at 1 until ``rst_n`` falls
+   * - Judge
+     - ``mbist_fail`` sampled while ``mbist_done`` is 1
+     - 0 is a pass. On a 1, MBIST_MAP names each failing macro
+   * - Leave
+     - ``rst_n`` low, ``mbist_mode`` 0, ``rst_n`` high, then the nexus table
+       reloaded
+     - ``mbist_done``, ``mbist_fail``, MBIST and MBIST_MAP read 0
+
+There is one run per reset, so a second start edge before the next reset is
+ignored. A reset in the middle of a run ends it for good. The reset reaches
+the controller at the 3rd edge after ``rst_n`` falls, the macros see no
+operation from the 4th, and the flags read 0. After the release nothing
+happens until a new start edge, which runs the whole test again from the
+first row. A tester that loses a run
+therefore repeats it from Enter. ``mbist_mode`` may stay at 1 through such a
+reset.
+
+Scan on the tester
+~~~~~~~~~~~~~~~~~~
+
+Both clock pins take the tester's one shift clock at 10 ns, for the shift and
+for the capture cycle. In ``test_mode`` the two resets reach the logic straight
+from their pins, so they are held high for the whole pattern. Each collar then
+returns the bypass word of its macro's inputs as read data, so no macro
+content enters a capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture cycle
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``mbist_mode``, ``mbist_start``
+     - 0
+     - 0
+   * - ``rst_n``, ``reg_rst_n``
+     - 1
+     - 1
+   * - ``clk``, ``reg_clk``
+     - shift clock
+     - shift clock, one edge
+   * - functional inputs
+     - any
+     - the values that the pattern was computed for
+
+Every scan flop's output is QN, so each stage inverts, and ``scan_out`` shows
+a chain's last flop inverted. A bit shifted in arrives at ``scan_out``
+inverted when its chain has an odd number of flops. The scan stage's chain
+report (``reports/scan_chains.rpt``) lists each chain's flops in order from
+``scan_in``, with its length, polarity and the position of its lockup latch.
+Chain 0 holds the register-clock flops first and passes to the core-clock
+flops through that latch, so it shifts correctly only when both clock pins
+carry the same edges.
+
 Port budgets
 ------------
 

@@ -462,22 +462,24 @@ module bist_tb;
             mbist_start = 1'b0;
             wait_edges(ABORT_EDGE);
             rst_n = 1'b0;
-            fall_edge = edge_count;
+            fall_edge = edge_count - start_edge + 1;
+
+            // The reset reaches the controller at the 3rd edge, so operations count from the 4th.
             wait_edges(3);
             clear_counts();
             wait_edges(RESET_EDGES - 3);
             rst_n = 1'b1;
             wait_edges(IDLE_EDGES);
             counting = 1'b0;
-            $display("abort: rst_n low for %0d cycles at edge %0d of the run, then %0d cycles without a start",
-                RESET_EDGES, ABORT_EDGE + 1, IDLE_EDGES);
+            $display("abort: rst_n fell after edge %0d of the run, low for %0d cycles, then %0d cycles without a start",
+                fall_edge, RESET_EDGES, IDLE_EDGES);
             if (operations() != 0) begin
-                error($sformatf("abort: %0d operations after the 3rd edge of the reset", operations()));
+                error($sformatf("abort: %0d operations from the 4th edge of the reset on", operations()));
             end
             if (done_edge >= 0 || mbist_fail !== 1'b0) begin
                 error($sformatf("abort: mbist_done %b, mbist_fail %b after the reset", mbist_done, mbist_fail));
             end else begin
-                $display("abort: no operation from the 3rd edge after the fall, mbist_done and mbist_fail stay 0");
+                $display("abort: no operation from the 4th edge after the fall, mbist_done and mbist_fail stay 0");
             end
             expect_register(REG_MBIST, 32'd0, "abort, after the reset");
             start_edge = -1;
