@@ -317,10 +317,11 @@ module scan_capture_tb;
                 want = predicted[capture][macro][index];
                 checked[macro]++;
                 captured[capture][macro] = 1'b1;
+                // An unknown bit is wrong even where both sides are unknown.
                 if ($isunknown(want) || $isunknown(got)) begin
                     unknown[macro]++;
                 end
-                if (got !== want) begin
+                if (got !== want || $isunknown(got)) begin
                     wrong[macro]++;
                     if (wrong[macro] <= 4) begin
                         $display("capture %0d: %s bit %0d at chain %0d position %0d is %b, the bypass gives %b",
