@@ -135,9 +135,8 @@ ignored. A reset in the middle of a run ends it for good. The reset reaches
 the controller at the 3rd edge after ``rst_n`` falls, the macros see no
 operation from the 4th, and the flags read 0. After the release nothing
 happens until a new start edge, which runs the whole test again from the
-first row. A tester that loses a run
-therefore repeats it from Enter. ``mbist_mode`` may stay at 1 through such a
-reset.
+first row. A tester that loses a run therefore repeats it from Enter.
+``mbist_mode`` may stay at 1 through such a reset.
 
 Scan on the tester
 ~~~~~~~~~~~~~~~~~~
@@ -178,9 +177,9 @@ a chain's last flop inverted. A bit shifted in arrives at ``scan_out``
 inverted when its chain has an odd number of flops. The scan stage's chain
 report (``reports/scan_chains.rpt``) lists each chain's flops in order from
 ``scan_in``, with its length, polarity and the position of its lockup latch.
-Chain 0 holds the register-clock flops first and passes to the core-clock
-flops through that latch, so it shifts correctly only when both clock pins
-carry the same edges.
+A chain that holds register-clock flops passes to the core-clock flops through
+that latch, so the chains shift correctly only when both clock pins carry the
+same edges.
 
 Port budgets
 ------------

@@ -45,3 +45,5 @@ cts-8,place-8 with the stages of 502d01d,clock tree,flow,15.2,,10.0,,,,,"clk ske
 grt-7,cts-8 with the stage of 502d01d,global route,flow,15.0,,10.0,0,,,,"failed: 0 overflow, setup -147.9 to +15.0 ps, then the new shift-mode removal repair over every shift endpoint at 30 ps inserted 1,046 buffers on scan paths and stopped at RSZ-0060"
 grt-8,cts-8 with the stages of 7859daf,global route,func,14.6,0.0,10.0,0,,,,"49 minutes; 1,673 slew buffers (wires over 120 um get repeaters), setup -147.9 to +15.0 ps with scan_en at 0, 116 hold buffers, removal in shift -13.7 to +37.0 ps with 7 buffers; figures of an own session in func (bist +16.1 ps) on global-route estimates"
 route-6,grt-8 with the stage as of 7859daf (FIRST_ROUTE=single),detailed route,,,,,,41,,,"eleven passes on 14 threads in 126 minutes; markers by pass 43,424 9,997 8,212 1,005 336 259 176 149 117 81 41; 38 of 41 at x 261-307 um, y 119-129 um under data bank 1 lane 3 and the metadata stack, 3 at stacked macros' corners; 11 shorts (route-5: 29); no ECO followed"
+bist-1,RTL of c462f13 and the final netlist of eco-6,March C- simulation,bist,,,,,,,,"done at edge 5,124 of 20,000 on both; fault runs flag MBIST_MAP 0x15a5a5 and 0x2a5a5a exactly as planted; a reset in mid-run ends the run; Verilator, zero delay"
+scan-1,final netlist of eco-6,scan shift and capture simulation,shift,,,,,,,,"16 chains of 788 or 789 flops pass 1,594 shifts at 10 ns; one capture through each of the 22 macro bypasses, 2,512 bits as the bypass of the macro pins gives; Icarus, zero delay"

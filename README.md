@@ -43,13 +43,14 @@ sign-off run yet (runs/place-8.rst, runs/route-6.rst).
 | reg_clk insertion against clk | within 30 ps | +15.2 ps at SS, -17.2 ps at FF (routed, `make metrics`) | signoff-4 |
 | Macro clock advance | 40 to 60 ps ahead of the flops at FF | 32.7 to 53.9 ps; 17 of 22 macros inside. The fifth pass: 43.6 to 53.2 ps on placement estimates | signoff-4, `make metrics`; cts-8 |
 | Clock skew at the flops | reported | clk 38.8 ps SS, 27.3 ps FF; reg_clk 44.6 ps SS, 8.8 ps FF | signoff-4, `make metrics` |
-| Scan shift | 10 ns, every chain | shift simulation through all 16 chains passes on the final netlist | signoff-4, `make scan-shift` |
+| Scan shift | 10 ns, every chain | shift simulation through all 16 chains passes on the final netlist; also on the netlist of eco-6 | signoff-4, `make scan-shift`; scan-1 |
+| Scan bypass of every macro | inputs to outputs in scan mode | one capture at 10 ns through each of the 22 bypasses, 2,512 captured bits equal to the bypass of the macro pins (netlist of eco-6) | scan-1, `make scan-capture` |
 | Control outputs after reset | none unknown | all 19 known from the 8th clk edge (Icarus, four-state) on the final netlist | signoff-4, `make xprop-reset` |
 | Gate-level simulation | every bench run | 24 of 24 | signoff-4 |
 | Sustained rate | 2.0 cycles per command | 2.000 over 4,000 commands | bench test=workload |
 | Completion to status | 6 cycles uncontended | 5 | bench test=latency |
 | Data mover latency | exactly 2 | 2 | bench test=latency |
-| MBIST, all 22 macros | under 20,000 cycles | 5,124 | bench test=mbist |
+| MBIST, all 22 macros | under 20,000 cycles | 5,124; the same on the netlist of eco-6, where two fault runs flag exactly their eleven macros each | bench test=mbist; bist-1, `make bist-netlist` |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-4 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20; survivor 29 fails the collar unit testbench, which the command does not count | CI, signoff-4, `make collar-unit-cases` |
 | Utilization | 52% | 52.73% of the routed core (cells 12,714.1, taps 348.1, macros 26,685.1 um2 over 75,372.8). The floorplan now has 808 rows, 52.0% for that area; 50.25% after placement (place-8) | signoff-4, `make metrics`; place-8 |
@@ -80,6 +81,8 @@ protocol models. Put `build/` on a disk with room for about 10 GB.
 | `make views` | hand-off views in `build/views/`: Liberty at each corner (one session each), LEF, SPEF, SDC, netlist and GDS |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the own checks (`own-checks`) |
 | `make scan-shift`, `xprop-reset`, `sim-cases` | the shift simulation through every chain and the four-state check after reset (Icarus), and both failing on broken netlists |
+| `make scan-capture`, `scan-capture-cases` | one capture through the bypass of each macro on the final netlist (Icarus, about 3 minutes), and the check failing on a netlist with one bypass bit inverted |
+| `make bist-rtl`, `bist-netlist`, `bist-cases` | March C- from the test ports with fault runs and a reset in mid-run, on the RTL and on the final netlist (Verilator, about 1 and 3 minutes), and the check failing on a collar whose fail flag cannot set |
 | `make metrics`, `metrics-cases` | utilization and outline, clock arrivals, skew and advances, SLVT share and scan chains on the final database, and each failing on a bad input |
 | `make bumps` | the IR bump feed `signoff/bumps.toml` from the power grid |
 | `make model` | the two Murphi models (outside CI) |
