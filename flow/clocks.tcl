@@ -112,7 +112,11 @@ proc trim_macro_advance {max_ps {parasitics placement}} {
       for {set i 0} {$i < $count} {incr i} {
         set clock_pin [$gate findITerm CLK]
         set net [$clock_pin getNet]
+        # names from an earlier stage's session stay taken
         set name macro_clock_delay_[incr ::macro_clock_delays]
+        while {[$block findInst $name] != "NULL" || [$block findNet $name] != "NULL"} {
+          set name macro_clock_delay_[incr ::macro_clock_delays]
+        }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_delay_buffer] $name]
         set delayed [odb::dbNet_create $block $name]
         $delayed setSigType CLOCK
