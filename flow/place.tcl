@@ -184,16 +184,16 @@ foreach {station index row_order} [list north 1 [lreverse $spine_rows] south 2 $
   }
 }
 
-# Busy bitmap in the east corners, status slots at the west pins (flow/anchors.tcl)
+# Status slot registers beside the hs_data pins (flow/anchors.tcl)
 source [file dirname [info script]]/anchors.tcl
-set anchored [anchor_busy_bitmap $block $roles $busy_corner_channel $busy_corner_margin]
-lappend anchored {*}[anchor_status_slots $block $status_slot_offset $status_slot_pitch]
+set anchored [anchor_status_slots $block $status_slot_offset $status_slot_pitch]
 
 # Global placement
 # The routability mode inflates cells by the global router's congestion rather than by
 # the RUDY estimate. On the place-7 floorplan that spread the allocator cluster from six
 # 10 um tiles over 16 signal pins per um2 to two (17.4 at most), with 8.8% of
-# inflation against 4.2%, and placement took 31 minutes in place of 19.
+# inflation against 4.2%, and placement took 31 minutes in place of 19. The target
+# density is in the placement settings.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_placement -timing_driven -routability_driven -routability_use_grt -density $place_density \
@@ -249,8 +249,8 @@ puts "Pin-dense tiles: $dense_tiles"
 pad_marked_cells $block $pin_dense_sites
 
 # Legalisation
-# The station slices and the busy flops were held during global placement and now settle
-# around the taps.
+# The station slices and the status slot registers were held during global placement and
+# now settle around the taps.
 foreach inst [concat $slice_cells $anchored] {
   $inst setPlacementStatus PLACED
 }

@@ -17,8 +17,11 @@ set strap_offset 2.0
 # Global placement levels off near 16% overflow, where collar cells crowd the
 # macros' pin edges and the density penalty runs away (GPL-0305, or a revert to an
 # earlier snapshot). It stops at 20%, and legalisation then moves cells 0.2 um on
-# average and 28 um at most.
-set place_density 0.6
+# average and 28 um at most. The cells fill only about a quarter of the free core, and
+# at a target density of 0.6 the slot allocator's bitmap logic packed to 0.5 to 0.57
+# and 16 to 18 signal pins per um2, where the router left its last markers (route-4 to
+# route-6). At 0.45 only one 10 um tile is over 16 pins per um2 (place-9).
+set place_density 0.45
 set place_overflow 0.2
 
 # Packed into 20 and 23 rows of the spine, the two data mover stations filled their
@@ -38,12 +41,6 @@ set dm_station_rows 60
 set pin_dense_tile 10.0
 set pin_dense_limit 16.0
 set pin_dense_sites 2
-
-# The busy flops of each half of the slot allocator are laid out in the east corners
-# beyond the metadata stacks (flow/busy_anchor.tcl), clear of the stacks' pin edge by
-# the channel and of the core's edges by the margin.
-set busy_corner_channel 8.0
-set busy_corner_margin 1.0
 
 # The host status slot registers stand in four columns from the west core edge.
 set status_slot_offset 4.0

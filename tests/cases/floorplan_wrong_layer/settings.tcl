@@ -18,7 +18,7 @@ set strap_offset 2.0
 # macros' pin edges and the density penalty runs away (GPL-0305, or a revert to an
 # earlier snapshot). It stops at 20%, and legalisation then moves cells 0.2 um on
 # average and 28 um at most.
-set place_density 0.6
+set place_density 0.45
 set place_overflow 0.2
 
 # Routing
