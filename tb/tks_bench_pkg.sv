@@ -417,6 +417,154 @@ package tks_bench_pkg;
         endfunction
     endclass
 
+    // Test-mode traffic
+    // With test_mode at 1 every macro returns r_wdata ^ {replicated r_addr} ^ {r_we ^ r_ce} of its
+    // own pins in the cycle of its read data. Only a pair of data lanes written in that cycle has a
+    // defined result: the written beat with the row repeated in every byte, the same in both lanes.
+    class tks_test_traffic;
+        // knobs
+        bit           run;
+        int           percent_idle = 10;
+        logic [8:0]   nexus;
+
+        // commands whose two beats the block took
+        logic [511:0] taken [$];
+
+        // host side
+        logic [511:0] current;
+        bit           have_current;
+        bit           beat;
+        int           gap;
+        bit           valid;
+        logic [255:0] data;
+        bit           last;
+        logic [15:0]  tag;
+
+        // controller side
+        bit           credit [2];
+        int           credits_given [2];
+        int           received [2];
+        bit           beat0_pending [2];
+        logic [9:0]   read_slot [2];
+
+        // lane pairs checked, by data bank and beat
+        int           checked [4][2];
+        int           unmatched;
+        int           beats [2];
+
+        function new();
+            foreach (checked[b, k])
+                checked[b][k] = 0;
+            unmatched = 0;
+            beats[0] = 0;
+            beats[1] = 0;
+            run = 0;
+        endfunction
+
+        function void start_round();
+            taken.delete();
+            have_current = 0;
+            beat = 0;
+            gap = 0;
+            valid = 0;
+            for (int x = 0; x < 2; x++) begin
+                credit[x] = 0;
+                credits_given[x] = 0;
+                received[x] = 0;
+                beat0_pending[x] = 0;
+            end
+            run = 1;
+        endfunction
+
+        function void host_tick(bit ready);
+            if (valid && ready) begin
+                if (!beat) begin
+                    beat = 1;
+                end else begin
+                    taken.push_back(current);
+                    have_current = 0;
+                    beat = 0;
+                    if (int'($urandom % 100) < percent_idle)
+                        gap = int'(random_range(1, 4));
+                end
+            end
+
+            if (gap == 0 && !have_current && run) begin
+                for (int w = 0; w < 16; w++)
+                    current[32 * w +: 32] = $urandom;
+                tag = 16'($urandom);
+                have_current = 1;
+            end
+
+            valid = 0;
+            if (gap > 0) begin
+                gap--;
+            end else if (have_current) begin
+                valid = 1;
+                last = beat;
+                data = beat ? current[511:256] : current[255:0];
+            end
+        endfunction
+
+        // A lane that differs from a taken beat by one repeated byte names a write. Its partner lane
+        // must show the same beat and row, and the row must be one that a slot in use has (below
+        // LOG_DEPTH / 4). CDW0 bits 31:16 and CDW1 are rewritten on the way out and not compared.
+        function void check_beat(int x, int b, logic [255:0] d);
+            logic [255:0] shown;
+            logic [255:0] difference;
+            logic [255:0] pattern;
+            int           bank;
+            shown = '1;
+            if (b == 0)
+                shown[63:16] = '0;
+            bank = int'({read_slot[x][9], read_slot[x][0]});
+            foreach (taken[i]) begin
+                difference = (d ^ taken[i][256 * b +: 256]) & shown;
+                for (int l = 0; l < 2; l++) begin
+                    pattern = {32{difference[128 * l +: 8]}} & shown;
+                    if (difference[128 * l +: 128] == pattern[128 * l +: 128]) begin
+                        if (difference != pattern)
+                            fail($sformatf("test mode: sq%s beat %0d of slot %0d (data bank %0d): lane %0d holds beat %0d of command %0d of the round under row %h, lane %0d does not",
+                                x ? "b" : "a", b, read_slot[x], bank, 2 * b + l, b, i, difference[128 * l +: 8], 2 * b + 1 - l));
+                        else if (int'(difference[7:0]) >= LOG_DEPTH / 4)
+                            fail($sformatf("test mode: sq%s beat %0d of slot %0d (data bank %0d): lanes %0d and %0d hold beat %0d of command %0d of the round under row %h, which no slot in use has",
+                                x ? "b" : "a", b, read_slot[x], bank, 2 * b, 2 * b + 1, b, i, difference[7:0]));
+                        checked[bank][b]++;
+                        return;
+                    end
+                end
+            end
+            unmatched++;
+        endfunction
+
+        // submissions and credits
+        function void side_tick(int x, bit init, bit sq_valid, logic [255:0] sq_data, bit sq_last);
+            if (init) begin
+                credits_given[x] = 0;
+                received[x] = 0;
+                beat0_pending[x] = 0;
+                credit[x] = 0;
+                return;
+            end
+            if (sq_valid && !beat0_pending[x]) begin
+                read_slot[x] = sq_data[25:16];
+                beats[x]++;
+                check_beat(x, 0, sq_data);
+                beat0_pending[x] = 1;
+            end else if (sq_valid) begin
+                if (!sq_last)
+                    fail($sformatf("test mode: sq%s beat 1 without last", x ? "b" : "a"));
+                beats[x]++;
+                check_beat(x, 1, sq_data);
+                beat0_pending[x] = 0;
+                received[x]++;
+            end
+            credit[x] = credits_given[x] < received[x] + 8;
+            if (credit[x])
+                credits_given[x]++;
+        endfunction
+    endclass
+
 endpackage
 
 `endif

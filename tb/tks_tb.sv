@@ -151,22 +151,25 @@ module tickseed_tb;
     );
 
     // models
-    tks_controller ctrl [2];
-    tks_host       host;
-    string         test_name = "workload";
-    int unsigned   seed = 1;
-    int            cycle_limit = 400000;
+    tks_controller   ctrl [2];
+    tks_host         host;
+    tks_test_traffic test_traffic;
+    string           test_name = "workload";
+    int unsigned     seed = 1;
+    int              cycle_limit = 400000;
 
     initial begin
         ctrl[0] = new(0);
         ctrl[1] = new(1);
         host = new();
+        test_traffic = new();
     end
 
     // bench state seen by the sequences
     bit           judge;
     bit           judge_pending;
     bit           garbage;
+    bit           test_mode_run = 1'b0;
     int           hs_mode;
     int           hs_percent = 100;
     logic [47:0]  path_value = '0;
@@ -388,7 +391,7 @@ module tickseed_tb;
             core_started = 1;
         ctrl[0].judge = judge && !garbage;
         ctrl[1].judge = judge && !garbage;
-        if (!garbage && core_started) begin
+        if (!garbage && !test_mode_run && core_started) begin
             ctrl[0].tick(sqa_init, core_window(cycle + 1), sqa_valid, sqa_data, sqa_last, sqa_drive, cqa_ready,
                          accepted[0], accepted_data[0], accepted_command[0]);
             ctrl[1].tick(sqb_init, core_window(cycle + 1), sqb_valid, sqb_data, sqb_last, sqb_drive, cqb_ready,
@@ -439,7 +442,7 @@ module tickseed_tb;
         end
         if (judge && core_in_reset && hc_valid && hc_ready)
             fail("hc: beat taken while the core is in reset");
-        if (!garbage)
+        if (!garbage && !test_mode_run)
             host.tick(sampled_hc_ready);
 
         // the slave takes no address while the core is in reset; this edge is also a reg_clk edge
@@ -490,6 +493,22 @@ module tickseed_tb;
             hs_ready <= 1'($urandom);
             path_up <= {$urandom, $urandom};
             mbist_start <= 1'($urandom);
+        end else if (test_mode_run) begin
+            test_traffic.host_tick(sampled_hc_ready);
+            test_traffic.side_tick(0, sqa_init, sqa_valid, sqa_data, sqa_last);
+            test_traffic.side_tick(1, sqb_init, sqb_valid, sqb_data, sqb_last);
+            hc_valid <= test_traffic.valid;
+            hc_data <= test_traffic.data;
+            hc_last <= test_traffic.last;
+            hc_nexus <= test_traffic.nexus;
+            hc_tag <= test_traffic.tag;
+            cqa_valid <= 1'b0;
+            cqb_valid <= 1'b0;
+            sqa_credit <= test_traffic.credit[0];
+            sqb_credit <= test_traffic.credit[1];
+            hs_ready <= 1'b1;
+            path_up <= path_value;
+            mbist_start <= 1'b0;
         end else begin
             hc_valid <= host.valid;
             hc_data <= host.data;
@@ -959,13 +978,14 @@ module tickseed_tb;
         last_progress = cycle;
     endtask
 
-    // mbist_mode changes in the middle of a long rst_n pulse
-    task automatic core_reset_mode(bit mode);
+    // mbist_mode and test_mode change in the middle of a long rst_n pulse
+    task automatic core_reset_mode(bit mode, bit test = 1'b0);
         @(negedge clk);
         core_low_edges = 16;
         wait_cycles(8);
         @(negedge clk);
         mbist_mode = mode;
+        test_mode = test;
         while (core_low_edges > 0)
             @(posedge clk);
         wait_cycles(5);

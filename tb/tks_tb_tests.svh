@@ -333,7 +333,9 @@
             end
         end
 
-        // back to functional mode, the table reloaded
+        // test mode, then back to functional mode with the table reloaded
+        if (!with_fault)
+            test_mode_traffic();
         core_reset_mode(0);
         model.forget_memories();
         wait_cycles(4);
@@ -352,6 +354,40 @@
         end else begin
             fault_traffic(fault_list);
         end
+    endtask
+
+    // Test mode with scan_en at 0: the block runs, but every macro read returns the bypass of the
+    // macro's inputs, so sides, slots, generations and statuses come from bypassed words. Only the
+    // lane pairs of the submissions are checked. Every command names nexus entry 0, written last
+    // before each round with side A preferred and path B disabled, so that only A reads the store.
+    task automatic test_mode_traffic();
+        int taken;
+        judge = 0;
+        core_reset_mode(0, 1);
+        taken = 0;
+        for (int round = 0; round < 2; round++) begin
+            if (round > 0)
+                core_reset(8);
+            reg_write(REG_CONTROL, 32'h3);
+            nexus_write(0, $urandom, nexus_fields(round, 0, 0, 0, 1));
+            test_traffic.nexus = '0;
+            test_traffic.start_round();
+            test_mode_run = 1;
+            wait_cycles(1800);
+            test_traffic.run = 0;
+            wait_cycles(100);
+            test_mode_run = 0;
+            taken += test_traffic.taken.size();
+        end
+
+        $display("test mode: %0d commands taken, %0d beats sent on A and %0d on B, %0d beats with no taken beat in a lane",
+            taken, test_traffic.beats[0], test_traffic.beats[1], test_traffic.unmatched);
+        for (int b = 0; b < 4; b++)
+            $display("test mode: data bank %0d, lane pairs checked: %0d in beat 0, %0d in beat 1", b,
+                test_traffic.checked[b][0], test_traffic.checked[b][1]);
+        if (test_traffic.checked[3][0] < 20)
+            fail($sformatf("test mode: lanes 0-1 of data bank 3 checked in %0d submissions, at least 20 needed", test_traffic.checked[3][0]));
+        judge_pending = 1;
     endtask
 
     // The faulty rows stay in use after the test. A stuck tag bit in row 5 of metadata bank b must
