@@ -320,7 +320,41 @@ collar-unit-cases:
 	@echo "collar_mutant_29: check failed as it must"
 	@grep '^UNIT FAIL' $(UNIT)/cases/collar_mutant_29.log
 
+# Top-level testbench on mutant 29
+# The mbist run drives the block in test mode and must fail on two copies: the case's change of the
+# collar of data bank 3 lane 0 alone, where the mutants check places the mutant, on the lane pair
+# rule, and the proof case's change of the collar module, which reaches all 22 collars, on the row
+# rule. The build moves the testbench's large initial process out of -O1 (scripts/sim/top_bench.sh).
+BENCH_CASES := build/bench_cases
+.PHONY: bench-cases
+
+bench-cases:
+	@mkdir -p $(BENCH_CASES)
+	@grep -Fx "$(COLLAR_MUTANT)" scripts/mutant_proofs/m29.sby > $(BENCH_CASES)/all_collars.case \
+	  || { echo "bench_all_collars: the proof case no longer names this mutation"; exit 1; }
+	@rm -rf $(BENCH_CASES)/bench_mutant_29 $(BENCH_CASES)/all_collars
+	@tclsh scripts/mutant_proofs/mutate.tcl tests/cases/bench_mutant_29.case $(BENCH_CASES)/bench_mutant_29
+	@if RTL_COPY=$(BENCH_CASES)/bench_mutant_29 WORK=$(BENCH_CASES)/bench_mutant_29/work \
+	    scripts/sim/top_bench.sh > $(BENCH_CASES)/bench_mutant_29.log 2>&1; then \
+	  echo "bench_mutant_29: the mbist run passed a bad collar"; exit 1; \
+	fi
+	@grep -q '^ERROR .* test mode: sqa beat 0 .*(data bank 3): lane [01] holds .*, lane [01] does not$$' \
+	    $(BENCH_CASES)/bench_mutant_29.log && grep -q '^BENCH FAIL mbist' $(BENCH_CASES)/bench_mutant_29.log \
+	  || { echo "bench_mutant_29: the mbist run did not fail on lanes 0-1 of data bank 3"; exit 1; }
+	@echo "bench_mutant_29: check failed as it must"
+	@grep -E '^ERROR|^BENCH' $(BENCH_CASES)/bench_mutant_29.log | head -4
+	@tclsh scripts/mutant_proofs/mutate.tcl $(BENCH_CASES)/all_collars.case $(BENCH_CASES)/all_collars
+	@if RTL_COPY=$(BENCH_CASES)/all_collars WORK=$(BENCH_CASES)/all_collars/work \
+	    scripts/sim/top_bench.sh > $(BENCH_CASES)/all_collars.log 2>&1; then \
+	  echo "bench_all_collars: the mbist run passed a bad collar"; exit 1; \
+	fi
+	@grep -q '^ERROR .* test mode: .*, which no slot in use has$$' $(BENCH_CASES)/all_collars.log \
+	    && grep -q '^BENCH FAIL mbist' $(BENCH_CASES)/all_collars.log \
+	  || { echo "bench_all_collars: the mbist run did not fail on the row of a write"; exit 1; }
+	@echo "bench_all_collars: check failed as it must"
+	@grep -E '^ERROR|^BENCH' $(BENCH_CASES)/all_collars.log | head -4
+
 # Continuous integration: sign-off of the sources, the flow through placement and the checks on it
-ci: function early check-floorplan check-floorplan-cases check-flow-cases collar-unit collar-unit-cases
+ci: function early check-floorplan check-floorplan-cases check-flow-cases collar-unit collar-unit-cases bench-cases
 
 FORCE:
