@@ -17,7 +17,8 @@ every check that failed stands on the pending list. Static IR drop passes (1.87%
 1.86% on VSS against 3%). Open are setup (-9.8 ps on one endpoint), hold (-1.5 ps at FF
 at the north data mover inputs), reset removal in shift (-26.0 ps), 35 slew pins at SS,
 the router's markers with the DRC and LVS faults they make (19 shorts), and the mutants
-bar. Every miss stands in `signoff/pending` with its figure and cause. Figures below
+bar, which the bench has met since. Every other miss stands in `signoff/pending` with its
+figure and cause. Figures below
 come from runs route-5, eco-5 and signoff-4 and from the own checks of that `make
 signoff`, unless the row says otherwise.
 
@@ -51,7 +52,7 @@ sign-off run yet (runs/place-8.rst, runs/route-6.rst).
 | Data mover latency | exactly 2 | 2 | bench test=latency |
 | MBIST, all 22 macros | under 20,000 cycles | 5,124 | bench test=mbist |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-4 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20; survivor 29 fails the collar unit testbench, which the command does not count | CI, signoff-4, `make collar-unit-cases` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivor 29 of signoff-4 (25 of 30) now fails the test-mode part of bench test=mbist | `signoff run --only mutants` (signoff 1.6d), `make bench-cases` |
 | Utilization | 52% | 52.73% of the routed core (cells 12,714.1, taps 348.1, macros 26,685.1 um2 over 75,372.8). The floorplan now has 808 rows, 52.0% for that area; 50.25% after placement (place-8) | signoff-4, `make metrics`; place-8 |
 | Outline | about 1.6:1, long side east-west | die 353.268 x 220.32 um (1.603), core 348.948 x 216.0 um. The floorplan now: die 354.672 x 222.48 um (1.594), core 350.352 x 218.16 um | signoff-4, `make metrics`; place-8 |
 | SLVT share | at most 32% | 8.01% of 91,267 cells | signoff-4, `make metrics` |
@@ -73,7 +74,7 @@ protocol models. Put `build/` on a disk with room for about 10 GB.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan, power grid and placement, `signoff run --early` on the placed database, the floorplan and stage checks, and the collar unit testbench, each shown failing once on a bad input |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan, power grid and placement, `signoff run --early` on the placed database, the floorplan and stage checks, the collar unit testbench and the top testbench's mutant-29 cases, each shown failing once on a bad input |
 | `make synth` | ORFS synthesis at the slow corner into `build/synth/` |
 | `make floorplan`, `pdn`, `place`, `scan` | our own stages into `build/pnr/`; each redoes its work only when the content of its inputs changes. `make scan` also writes the scan-inserted netlist `build/pnr/5_scan.v` |
 | `make cts`, `groute`, `route`, `repair`, `reroute`, `eco`, `finish`, `gds` | clock trees, global route (stops on any overflow), detailed route, the ECO repair on the routed block's extracted parasitics with every net guided again, a second detailed route of the whole block, threshold-voltage swaps timed in the sign-off modes, fill and the final database, DEF and netlist, and the GDS by KLayout (with the wires that its DEF reader reshaped added back from the database). `FIRST_ROUTE=single ECO_INPUT=build/pnr/8_route.odb` routes once with more passes and takes that route straight to the swaps |
@@ -84,6 +85,7 @@ protocol models. Put `build/` on a disk with room for about 10 GB.
 | `make bumps` | the IR bump feed `signoff/bumps.toml` from the power grid |
 | `make model` | the two Murphi models (outside CI) |
 | `make collar-unit`, `collar-unit-cases` | the unit testbench of the MBIST collar at both widths (Verilator), and the same bench failing on mutant 29's change of the scan bypass |
+| `make bench-cases` | the top testbench's mbist run built with Verilator on two copies of the RTL with mutant 29's change (data bank 3 lane 0 alone, and every collar), failing on each in test mode (about 3 minutes) |
 | `make mutant-proofs` | SymbiYosys proofs for the mutants that the sign-off command keeps as survivors, and a case that must come out as differing (outside CI, about 15 minutes) |
 | `scripts/ir_estimate/run.sh` | an own static IR estimate of a routed layout with the grid as drawn or rebuilt by the power grid stage (design exploration, outside CI) |
 | `make bench` | `signoff run --only lock,design,bench` |
@@ -146,14 +148,14 @@ Open, by class (figures from signoff-4 and its own checks unless named):
 - Utilization 52.73% of the routed core against 52% (51.5 to 52.5). The floorplan now
   has a core of 350.352 x 218.16 um (6,488 sites by 808 rows), 52.0% for this cell area
   (39,743.4 um2); the new pass has not reached a routed measure.
-- The mutants check over all modules: 25 of 30 caught against a bar of 26, again in
-  signoff-4, in CI and with signoff 1.6d on the sources of commit `41f5ef3`. Survivors 5,
-  6, 7 and 17 change no output (`make mutant-proofs`), but the command's own equivalence
-  analysis does not finish on them; survivor 29 (r_we stuck at 0 in the scan bypass term
-  of data bank 3 lane 0's collar) reaches the ports only in test mode, where the read data
-  are the bypass of the macro inputs, which no port-level bench can predict. The collar's
-  unit testbench fails on it (`make collar-unit-cases`, in CI), but the command counts
-  only benches of the top. The pending row starts with 'tool:'.
+- The mutants check over all modules: 25 of 30 caught in signoff-4 against a bar of 26.
+  The mbist run now also drives the block in test mode and checks the scan bypass of the
+  data store where a write meets a read (tb/README.rst, Test mode), which catches survivor
+  29 (r_we stuck at 0 in the bypass term of data bank 3 lane 0's collar). With it the
+  check gave 26 of 30 and 20 of 20 in control with signoff 1.6d (`signoff run --only
+  mutants`), so its pending row is gone. Survivors 5, 6, 7 and 17 change no output
+  (`make mutant-proofs`), but the command's own equivalence analysis does not finish on
+  them.
 - The metrics check judges the macro clock advance at FF only, where the specification
   puts it.
 - The three router markers of route-2 and route-3, where a stacked macro's r_rdata[0]
