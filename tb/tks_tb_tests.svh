@@ -356,10 +356,11 @@
         end
     endtask
 
-    // Test mode with scan_en at 0: the block runs, but every macro read returns the bypass of the
-    // macro's inputs, so sides, slots, generations and statuses come from bypassed words. Only the
-    // lane pairs of the submissions are checked. Every command names nexus entry 0, written last
-    // before each round with side A preferred and path B disabled, so that only A reads the store.
+    // Test mode with scan_en at 0: every macro read returns the bypass of the macro's inputs, so
+    // sides, slots, generations and statuses come from bypassed words and only the lane pairs of
+    // the submissions are checked. Path B is disabled, so only A reads the store. Every command
+    // names nexus entry 0, written with A preferred as the last register access of each round,
+    // because in the present RTL a lookup that meets the table's idle inputs sees that access.
     task automatic test_mode_traffic();
         int taken;
         judge = 0;
