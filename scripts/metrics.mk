@@ -70,3 +70,15 @@ metrics-cases:
 	expect_fail clock_slew clock_tree clock-path DATABASE=$(METRICS_CASE_DB) PARASITICS=placement \
 	  SDC=tests/cases/metrics_clock_slew/func.sdc || exit 1; \
 	expect_fail unrouted clock_tree routed DATABASE=$(METRICS_CASE_DB) || exit 1
+
+# Congestion and pin density of the global route, summarized in a box (for the run records)
+CONGESTION_DB ?= $(PNR)/7_grt.odb
+CONGESTION_BOX ?= 261 119 307 129
+.PHONY: congestion-map
+congestion-map:
+	@mkdir -p $(METRICS_DIR)/congestion
+	DATABASE=$(CONGESTION_DB) OUTPUT=$(METRICS_DIR)/congestion \
+	  $(OPENROAD) scripts/metrics/congestion_map.tcl > $(METRICS_DIR)/congestion.log 2>&1 \
+	  || { tail -20 $(METRICS_DIR)/congestion.log; exit 1; }
+	python3 scripts/metrics/congestion_summary.py $(METRICS_DIR)/congestion/routing.csv \
+	  $(METRICS_DIR)/congestion/pins.csv "$(CONGESTION_BOX)"

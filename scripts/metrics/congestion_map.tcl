@@ -1,8 +1,8 @@
-# Routing congestion and pin density in 10 um tiles of a placed or routed database
+# Routing congestion and pin density heat maps of a placed or routed database
 
-# The global router runs with the layer adjustments of the global-route stage, on
-# a copy in memory, and the GUI's heat maps of its congestion and of the pin
-# density are written out. A box given as BOX (x0 y0 x1 y1 in um) is summarized too.
+# The global router runs again with the layer adjustments of the global-route stage,
+# on a copy in memory, and the GUI's heat maps of its congestion (per gcell) and of
+# the pin density (10 um tiles) are written out as pictures and tables.
 set flow [file dirname [file dirname [file dirname [file normalize [info script]]]]]/flow
 source $flow/libraries.tcl
 source $flow/settings.tcl
@@ -35,10 +35,6 @@ save_image -resolution 0.5 -display_option {Nets/Signal false} -display_option {
 save_image -resolution 0.5 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Heat Maps/Pin Density} true} $out/pins.png
-gui::set_heatmap Routing GridX 10
-gui::set_heatmap Routing GridY 10
-gui::set_heatmap Pin GridX 10
-gui::set_heatmap Pin GridY 10
 gui::dump_heatmap Routing $out/routing.csv
 gui::dump_heatmap Pin $out/pins.csv
 foreach name {routing pins} {
