@@ -47,3 +47,12 @@ grt-8,cts-8 with the stages of 7859daf,global route,func,14.6,0.0,10.0,0,,,,"49 
 route-6,grt-8 with the stage as of 7859daf (FIRST_ROUTE=single),detailed route,,,,,,41,,,"eleven passes on 14 threads in 126 minutes; markers by pass 43,424 9,997 8,212 1,005 336 259 176 149 117 81 41; 38 of 41 at x 261-307 um, y 119-129 um under data bank 1 lane 3 and the metadata stack, 3 at stacked macros' corners; 11 shorts (route-5: 29); no ECO followed"
 bist-1,RTL of c462f13 and the final netlist of eco-6,March C- simulation,bist,,,,,,,,"done at edge 5,124 of 20,000 on both; fault runs flag MBIST_MAP 0x15a5a5 and 0x2a5a5a exactly as planted; a reset in mid-run ends the run; Verilator, zero delay"
 scan-1,final netlist of eco-6,scan shift and capture simulation,shift,,,,,,,,"16 chains of 788 or 789 flops pass 1,594 shifts at 10 ns; one capture through each of the 22 macro bypasses, 2,512 bits as the bypass of the macro pins gives; Icarus, zero delay"
+eco-6,route-6 with the stages of 7859daf (ECO_INPUT=8_route.odb),threshold-voltage ECO,func,-13.4,-25.4,2.8,,,,,"333 swaps for setup on route-6's extracted parasitics (-96.5 ps before), none for hold; bist +3.9 ps; ECO, finishing and GDS in 15 minutes"
+signoff-5,eco-6 finished; sources of bea7f40,whole sign-off,func/bist/shift,-13.4,,2.0,,41,52.29,12927.6,"SIGNOFF OPEN, 23 passed; hold and shift removal pass; open: slack (3 endpoints), electrical (48 slew pins on one net, 1 cap pin), routing (41 markers, 11 shorts), drc (4), lvs (10 shorts), mutants (25 of 30); own metrics: reg_clk +33.1 ps, macro advance 40.9 to 68.5 ps fail; 9,871 s beside other runs"
+mutants-2,bench with the test-mode phase of the mbist run (RTL of bea7f40),mutants,,,,,,,,,"signoff run --only mutants: 26 of 30 (86.7%, bar 85%) and 20 of 20 in control; survivor 29 caught by test=mbist; survivors 5, 6, 7, 17 (equivalent by make mutant-proofs); 580 s at -j 3"
+mutants-3,sources of c462f13 with patience = 16 (a copy of the configuration under build/),mutants,,,,,,,,,"one try at four times the time-outs of the committed patience = 4: the same 25 of 30 and the same five survivors (5, 6, 7 and 17 not proven equivalent by the command, as before); 917 s at -j 2"
+place-9a,place-8's floorplan with the stacks opened; region fences for the busy bitmap's halves,placement,,,,,,,,,"failed: the global placer gave each inclusive region a target density of -0.39 (GPL-0302) and diverged after 2,860 iterations (GPL-0305)"
+place-9b,as place-9a with the busy flops held in the east corners instead of fences; density 0.6,placement,func,0.0,0.0,,506,,50.34,11440.4,"12 tiles over 16 signal pins per um2, worst 17.9 (x 320-330, y 160-170) around the held columns; old box 16.7; not kept"
+place-9c,as place-9b at density 0.45,placement,func,0.0,0.0,,920,,50.54,,"1 tile over 16 (16.1); estimate overflow 920, 898 of it in the data mover band; not kept"
+place-9,"density 0.45, stacks opened by 0.192 um, status slot registers held at the hs_data pins",placement,func,-24.5,-49.3,,537,,50.44,11517.3,"1 tile over 16 signal pins per um2 (16.0 at x 310-320, y 170-180), old allocator box at most 13.0 (place-8: 16.2); 449 cells padded; inflation 7.78%; 519 of the 537 estimate edges in the data mover band; 27 minutes from the floorplan"
+cts-9,place-9 with the stages of rel,clock tree,flow,,,,,,,,"macro advance 44.0 to 52.4 ps at FF on placement estimates (aim 44 to 54); clk skew 45.8 ps SS, 35.8 FF; reg_clk mean +38.5 ps behind clk at SS; 24 minutes"
