@@ -89,22 +89,19 @@ proc macro_advance_shortfall {} {
 
 # Delay buffers in front of the gates of macros that are further ahead than max_ps.
 # Each buffer also moves the mean flop clock a little, so the last few picoseconds can
-# take several passes (five on the 52% outline). On global-route parasitics each pass
-# routes its new buffers incrementally before the next estimate.
+# take several passes (five on the 52% outline). The caller legalises the buffers, and
+# on global-route parasitics its next incremental route gives them wires.
 set macro_clock_delays 0
 proc trim_macro_advance {max_ps {parasitics placement}} {
   global root_delay_buffer
   set block [ord::get_db_block]
   for {set pass 0} {$pass < 8} {incr pass} {
     estimate_parasitics -$parasitics
-    if {$parasitics == "global_routing"} {
-      global_route -start_incremental
+    set ahead [dict filter [macro_advances_ps fast] script {gate advance} {expr {$advance > $max_ps}}]
+    if {[dict size $ahead] == 0} {
+      return
     }
-    set added 0
-    dict for {gate advance} [macro_advances_ps fast] {
-      if {$advance <= $max_ps} {
-        continue
-      }
+    dict for {gate advance} $ahead {
       # about 10 ps a buffer at FF
       set count [expr {max(1, int(($advance - $max_ps + 5.0) / 10.0))}]
       puts [format "  %s %.1f ps ahead: %d delay buffers" [$gate getName] $advance $count]
@@ -126,15 +123,7 @@ proc trim_macro_advance {max_ps {parasitics placement}} {
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $delayed
-        incr added
       }
-    }
-    if {$parasitics == "global_routing"} {
-      detailed_placement
-      global_route -end_incremental -allow_congestion
-    }
-    if {$added == 0} {
-      return
     }
   }
   error "macro clock advance still over $max_ps ps after eight passes"

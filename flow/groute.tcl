@@ -106,7 +106,9 @@ set allow -allow_congestion
 # The tree stage aims on placement parasitics, and its spread of 43.6 to 53.2 ps at FF
 # (cts-8) became 43.1 to 65.9 on grt-8's routes and 40.9 to 68.5 once extracted
 # (eco-6), where the north tier's macros gained most. The routes are known here, so
-# the macros furthest ahead get their delay buffers again.
+# the macros furthest ahead get their delay buffers again. The repair's incremental
+# route below routes them; routed here incrementally, the repair then stopped with
+# EST-0104 (inconsistent parasitics state).
 set_propagated_clock [all_clocks]
 trim_macro_advance $macro_advance_grt_max_ps global_routing
 report_clocks_summary $report_dir/7_clocks.rpt
