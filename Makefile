@@ -261,12 +261,15 @@ include scripts/views.mk
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_THREADS := 8
 .PHONY: signoff own-checks
-signoff: $(PNR)/final.gds $(PNR)/bumps.toml views
+# The hand-off views are built beside the sign-off run too, and their failure fails the target.
+signoff: $(PNR)/final.gds $(PNR)/bumps.toml
 	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@date -u +"%FT%TZ begin signoff" >> $(STAGE_TIMES)
 	signoff run signoff/tickseed.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
-	  $(MAKE) own-checks; own=$$?; \
+	  $(MAKE) -j 2 own-checks views; own=$$?; \
 	  wait $$run; verdict=$$?; cat $(SIGNOFF_OUT).log; \
+	  date -u +"%FT%TZ end signoff" >> $(STAGE_TIMES); \
 	  test $$verdict -eq 0 -a $$own -eq 0
 
 own-checks: scan-shift scan-capture xprop-reset bist-rtl bist-netlist metrics
