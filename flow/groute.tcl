@@ -7,7 +7,6 @@ source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/macros.tcl
 source [file dirname [info script]]/padding.tcl
-source [file dirname [info script]]/clocks.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
@@ -102,18 +101,8 @@ if {$total_overflow > 0 && !([info exists ::env(ALLOW_CONGESTION)] && $::env(ALL
 }
 set allow -allow_congestion
 
-# Macro clock advance on global-route parasitics
-# The tree stage aims on placement parasitics, and its spread of 43.6 to 53.2 ps at FF
-# (cts-8) became 43.1 to 65.9 on grt-8's routes and 40.9 to 68.5 once extracted
-# (eco-6), where the north tier's macros gained most. The routes are known here, so
-# the macros furthest ahead get their delay buffers again. The repair's incremental
-# route below routes them; routed here incrementally, the repair then stopped with
-# EST-0104 (inconsistent parasitics state).
-set_propagated_clock [all_clocks]
-trim_macro_advance $macro_advance_grt_max_ps global_routing
-report_clocks_summary $report_dir/7_clocks.rpt
-
 # Repair on global-route parasitics
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin \
   -max_wire_length $max_wire_length

@@ -19,14 +19,12 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # routed layout of signoff-4 32.7 to 39.5 ps, so five macros ended under 40. Aimed at 42
 # to 54 ps, cts-8 measured 43.6 to 53.2 and the routed layout (eco-6) 40.9 to 68.5, nine
 # over 60, mostly in the north tier; grt-8's routes already read 43.1 to 65.9, within
-# 8.5 ps of the extracted figures. The tree stage now aims at 44 to 54 ps and the
-# global-route stage trims every macro over 54 ps on its own routes, which on grt-8's
-# routes and eco-6's differences would have given 40.9 to 58.5 ps. reg_clk, put 40 ps
-# behind clk at SS, ended 33.1 ps behind once extracted (limit 30), so it is put 20 ps
-# behind.
+# 8.5 ps of the extracted figures. The tree stage now aims at 44 to 54 ps. A second trim
+# on the global route's parasitics (grt-9) stopped the stage's repair with EST-0104 and
+# is not in the flow. reg_clk, put 40 ps behind clk at SS, ended 33.1 ps behind once
+# extracted (limit 30), so it is put 20 ps behind.
 set macro_advance_min_ps 44
 set macro_advance_max_ps 54
-set macro_advance_grt_max_ps 54
 set register_lag_ps 20
 set register_match_ps 10
 set root_delay_buffer BUFx2_ASAP7_75t_L
