@@ -9,12 +9,19 @@ crosses it from north to south. The block contains its 22 SRAM macros, their
 MBIST and 16 scan chains, and it is fed from chip bumps directly above
 it. The ports and their protocols are specified in *Tickseed-MPF interface*.
 
-The block is not signed off. The latest whole sign-off run ended SIGNOFF OPEN
-with setup missed by 9.8 ps on one internal endpoint, hold missed by 1.5 ps at
-six ``dm_in`` inputs, reset removal in shift missed by 26.0 ps, 35 pins over
-the slew limit, 75 router markers, 10 DRC faults and 19 LVS shorts (run
-signoff-4). That run was made on the earlier outline of 353.268 x 220.32 um.
-Every figure below that was measured names the run that gave it.
+The block is not signed off. The latest whole sign-off run was made on the
+final layout of the fifth pass at this outline. It ended SIGNOFF OPEN with
+setup missed by 13.4 ps at SS in func on three internal endpoints
+(``u_ingress.aq_head`` to ``u_meta.n_word``), 48 pins over the slew limit at SS
+and one over the capacitance limit, 41 router markers with 11 shorts among
+them, 4 DRC faults in the 166 of 828 windows that the deck checked, 10 LVS
+shorts, and 25 of 30 mutants caught against a bar of 85% (run signoff-5). Hold
+passes in every mode and reset removal in shift, and the power and static IR
+drop checks pass. The slew misses, the DRC faults, the LVS shorts and 38 of the
+41 router markers lie among the slot allocator's cells at x 260 to 307 um, y
+119 to 129 um, and the other three markers are at macro corners. The project's
+own checks of the same run fail on the clock trees (Clocks). Every figure below
+that was measured names the run that gave it.
 
 Clocks
 ------
@@ -37,31 +44,40 @@ between them, and for the jitter of either clock, is the uncertainty that all
 paths are signed off with, 35 ps for setup and 8 ps for hold. The skew that
 the chip clock tree leaves between the two pins, added to the jitter, must
 therefore stay within 8 ps for hold and 35 ps for setup. The two trees inside
-the block are balanced and already timed, so they take nothing from that
+the block are timed together at sign-off, so they take nothing from that
 allowance.
 
-.. list-table:: Mean clock arrival at the registers (run signoff-4)
+.. list-table:: Mean clock arrival at the registers (run signoff-5)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - 486.8 ps
-     - 501.9 ps
+     - 512.6 ps
+     - 545.7 ps
    * - TT
-     - 365.5 ps
-     - 361.4 ps
+     - 383.7 ps
+     - 392.4 ps
    * - FF
-     - 297.0 ps
-     - 279.8 ps
+     - 311.5 ps
+     - 303.1 ps
 
 The port budgets count from these mean arrivals. The registers of a neighbour
 should therefore see each clock edge when the registers of the block do, which
-at SS is about 487 ps after the edge reaches the clock pin. The port registers
-lie within 18.5 ps of the mean for ``clk`` and 4.4 ps for ``reg_clk`` at all
-three corners in func and bist (run signoff-4). In shift mode the tester drives
+at SS is about 513 ps after the edge reaches the clock pin. The port registers
+lie within 14.3 ps of the mean for ``clk`` and 6.2 ps for ``reg_clk`` at all
+three corners in func and bist (run signoff-5). In shift mode the tester drives
 one 10 ns clock onto both pins.
+
+At SS the mean arrival of ``reg_clk`` is 33.1 ps later than that of ``clk``,
+over the 30 ps to which *Tickseed-MPF specification* (Clocking and power)
+matches the two trees, and at FF it is 8.4 ps earlier. Eight of the 22 macro
+clocks are 60.3 to 68.5 ps ahead of the mean flop clock at FF, beyond the 40 to
+60 ps of the same section. Both are misses of the project's own clock check
+(run signoff-5). Sign-off times every path between the two clocks and every
+macro path with these arrivals, and none of them fails, although the macro
+paths are estimates (Figures from typical SRAM models).
 
 Resets
 ------
@@ -314,41 +330,40 @@ inputs, in the same order at the same x so that the bus runs straight
 through (Pin orders). Each side of the bus has 530 ps of the period outside
 the block.
 
-Run signoff-4 misses hold by 1.5 ps at FF on six ``dm_in`` bits into
-``u_dm_north``. With that layout the north neighbour must keep ``dm_in``
-stable for at least 1.5 ps after the clock edge reaches the registers of the
-block.
+In run signoff-5 all 592 ``dm_in`` bits meet hold into ``u_dm_north`` in
+every mode, the closest by 33.3 ps at FF. The north neighbour therefore needs
+no more hold time than the 0 ps minimum of the budget.
 
 Power
 -----
 
-The power of the block at sign-off is 97.3 mW (run signoff-4), an estimate
+The power of the block at sign-off is 97.7 mW (run signoff-5), an estimate
 because the macros have typical-only models. It was computed at the SS corner
 in func mode, with ``clk`` at 1.176 ns and ``reg_clk`` at 2.352 ns, on the
 final netlist with extracted parasitics. The activity of all pins comes from
 the workload run of the testbench on that netlist over its whole 10.7 us (run
-signoff-4). That run sends 4,000 commands back to back, one every two cycles,
+signoff-5). That run sends 4,000 commands back to back, one every two cycles,
 over 32 nexuses, with the controllers answering after short delays and
 repeating 2% of their completions, and with one path lost and restored in the
 middle. It also puts new random data on ``dm_in`` in each cycle, so each bus
 bit toggles in half of the cycles. Glitches are not counted.
 
-.. list-table:: Power by group (run signoff-4)
+.. list-table:: Power by group (run signoff-5)
    :header-rows: 1
 
    * - Group
      - Power
    * - Macros, with the 2.0 mW per 256x128 and 1.2 mW per 256x64 macro of
        the specification (39.2 mW in all)
-     - 55.3 mW
+     - 55.2 mW
    * - Combinational cells
-     - 18.2 mW
+     - 18.5 mW
    * - Sequential cells
      - 13.0 mW
    * - Clock trees
-     - 10.8 mW
+     - 11.0 mW
    * - Total
-     - 97.3 mW
+     - 97.7 mW
 
 In bist all 22 macros are clocked in each cycle, which gives the highest
 power of the block. The macros alone then draw about 92 mW by the estimate of
@@ -389,8 +404,8 @@ grid by ``make bumps``.
      - 28
      - 204
 
-At the workload's power the drop is 1.87% (11.8 mV) on VDD and 1.86% (11.7 mV)
-on VSS, against the limit of 3% (18.9 mV at 0.63 V) (run signoff-4). These are
+At the workload's power the drop is 2.03% (12.8 mV) on VDD and 2.06% (12.9 mV)
+on VSS, against the limit of 3% (18.9 mV at 0.63 V) (run signoff-5). These are
 estimates, since the power is. The figure holds only for a chip that puts its
 bumps on this grid. Each feed point is an ideal supply, so the drop in the
 package, the bumps and the chip metal up to the M9 straps is not in it. The
@@ -449,24 +464,23 @@ registers are valid from then on. BIST is left under ``rst_n`` in the same
 way, and the nexus table must then be reloaded, because the test overwrites
 all macros. The BIST run of the testbench measures 5,124 cycles and passes on
 the RTL and on the final netlist, as does its run with planted faults, which
-flags the faulty macros and no others (run signoff-4).
+flags the faulty macros and no others (run signoff-5).
 
 In test mode (``test_mode`` 1) the resets come straight from the pins and each
 collar drives the read data of its macro from the macro inputs, so the logic
 around each macro is observable. The 16 chains run from ``scan_in`` to
 ``scan_out`` and are 788 or 789 flops long, with one lockup
 latch where a chain passes from the ``reg_clk`` flops to the ``clk`` flops
-(run signoff-4). Every scan flop inverts, because the ASAP7 scan flop has
+(run signoff-5). Every scan flop inverts, because the ASAP7 scan flop has
 only an inverted output. A bit therefore reaches ``scan_out`` after N shifts,
 complemented when the chain length N is odd. The chain report of the scan
 stage gives the length and polarity of each chain. The shift simulation through
-all 16 chains passes on the final netlist at 10 ns (run signoff-4). The RTL
+all 16 chains passes on the final netlist at 10 ns (run signoff-5). The RTL
 has no chains, and its ``scan_out`` is 0. No capture patterns come with the
 block.
 
-Run signoff-4 misses reset removal in shift by 26.0 ps at FF from
-``reg_rst_n`` to its synchronizer. With that layout both resets should stay
-high while the chains shift, as they do in the shift simulation.
+Reset removal in shift passes from both reset pins, the closest by 30.3 ps at
+FF from ``reg_rst_n`` to its synchronizer (run signoff-5).
 
 Memory BIST on the tester
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,8 +577,8 @@ figures rest on it and are estimates:
 * the timing of all paths that start or end at a macro, at all corners of
   sign-off and of the Liberty view of the block
 * the macro clock advance against the flops
-* the power (97.3 mW, run signoff-4) and the static IR drop (1.87% and 1.86%,
-  run signoff-4)
+* the power (97.7 mW, run signoff-5) and the static IR drop (2.03% and 2.06%,
+  run signoff-5)
 * the power of bist (about 92 mW in the macros, estimated by the specification)
 
 The macros have no layout either. In the GDS they are empty cells, and their
