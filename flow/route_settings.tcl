@@ -17,7 +17,7 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # reg_clk, than the tree stage had measured on placement parasitics (cts-4 against
 # route-1). With the tree aimed at 28 to 40 ps, cts-7 measured 29.3 to 39.4 ps and the
 # routed layout of signoff-4 32.7 to 39.5 ps, so five macros ended under 40. Aimed at 42
-# to 54 ps, cts-8 measured 43.6 to 53.2 and the routed layout (eco-6) 40.9 to 68.5, nine
+# to 54 ps, cts-8 measured 43.6 to 53.2 and the routed layout (eco-6) 40.9 to 68.5, eight
 # over 60, mostly in the north tier; grt-8's routes already read 43.1 to 65.9, within
 # 8.5 ps of the extracted figures. The tree stage now aims at 44 to 54 ps. A second trim
 # on the global route's parasitics (grt-9) stopped the stage's repair with EST-0104 and
