@@ -89,14 +89,13 @@ proc macro_advance_shortfall {} {
 
 # Delay buffers in front of the gates of macros that are further ahead than max_ps.
 # Each buffer also moves the mean flop clock a little, so the last few picoseconds can
-# take several passes (five on the 52% outline). The caller legalises the buffers, and
-# on global-route parasitics its next incremental route gives them wires.
+# take several passes (five on the 52% outline). The caller legalises the buffers.
 set macro_clock_delays 0
-proc trim_macro_advance {max_ps {parasitics placement}} {
+proc trim_macro_advance {max_ps} {
   global root_delay_buffer
   set block [ord::get_db_block]
   for {set pass 0} {$pass < 8} {incr pass} {
-    estimate_parasitics -$parasitics
+    estimate_parasitics -placement
     set ahead [dict filter [macro_advances_ps fast] script {gate advance} {expr {$advance > $max_ps}}]
     if {[dict size $ahead] == 0} {
       return
