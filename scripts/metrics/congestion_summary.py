@@ -63,10 +63,15 @@ def main():
         sys.exit("no tile of the pin map lies in the box")
     density = [cell[4] / (cell[2] * cell[3]) for cell in in_box]
     print(f"pin density: {len(density)} tiles, max {max(density):.1f} pins/um2")
-    worst = max(pins, key=lambda cell: cell[4] / (cell[2] * cell[3]))
-    print(f"densest tile of the block: x {worst[0] - worst[2] / 2:.1f} to {worst[0] + worst[2] / 2:.1f} um, "
-          f"y {worst[1] - worst[3] / 2:.1f} to {worst[1] + worst[3] / 2:.1f} um, "
-          f"{worst[4] / (worst[2] * worst[3]):.1f} pins/um2")
+
+    # Slivers at the die edge hold port pins on a sliver of area, so only whole tiles count
+    whole = [cell for cell in pins if cell[2] * cell[3] >= 50.0]
+    ranked = sorted(whole, key=lambda cell: -cell[4] / (cell[2] * cell[3]))
+    print("densest 10 um tiles of the block:")
+    for cell in ranked[:3]:
+        print(f"  x {cell[0] - cell[2] / 2:.1f} to {cell[0] + cell[2] / 2:.1f} um, "
+              f"y {cell[1] - cell[3] / 2:.1f} to {cell[1] + cell[3] / 2:.1f} um: "
+              f"{cell[4] / (cell[2] * cell[3]):.1f} pins/um2")
 
 
 if __name__ == "__main__":
