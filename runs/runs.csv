@@ -56,3 +56,5 @@ place-9b,as place-9a with the busy flops held in the east corners instead of fen
 place-9c,as place-9b at density 0.45,placement,func,0.0,0.0,,920,,50.54,,"1 tile over 16 (16.1); estimate overflow 920, 898 of it in the data mover band; not kept"
 place-9,"density 0.45, stacks opened by 0.192 um, status slot registers held at the hs_data pins",placement,func,-24.5,-49.3,,537,,50.44,11517.3,"1 tile over 16 signal pins per um2 (16.0 at x 310-320, y 170-180), old allocator box at most 13.0 (place-8: 16.2); 449 cells padded; inflation 7.78%; 519 of the 537 estimate edges in the data mover band; 27 minutes from the floorplan"
 cts-9,place-9 with the stages of rel,clock tree,flow,,,,,,,,"macro advance 44.0 to 52.4 ps at FF on placement estimates (aim 44 to 54); clk skew 45.8 ps SS, 35.8 FF; reg_clk mean +38.5 ps behind clk at SS; 24 minutes"
+grt-9,cts-9 with the stages of rel,global route,flow,15.2,,10.0,0,,,,"0 overflow (0 in the data mover band); 1,443 slew buffers, setup +15.2 ps with scan_en at 0, 119 hold buffers, shift removal +32.1 ps with 6 buffers; allocator box x 261-307, y 119-129 um: mean usage 70.0% (grt-8: 86.4%), 12 gcells at 90% or more (366), 13.3 pins/um2 (17.7); 43 minutes; two earlier starts with a second macro clock trim stopped at EST-0104"
+route-7,grt-9 with the stage of rel (FIRST_ROUTE=single),detailed route,,,,,,0,,,"zero markers after the tenth pass, 73 minutes on 14 threads (route-6: 41 after eleven, 126 minutes); markers by pass 36,695 6,717 5,022 397 81 40 26 22 22 0; wire length 1,359,066 um"
