@@ -87,6 +87,24 @@ scan-enable tree net, and the stubborn-tiles pass cleared them. The
 antenna check found nothing (the kit has no antenna rules). No seam marker came back at
 the opened stacks.
 
-Not yet measured on this layout: timing and electrical on extracted parasitics, the
-macro clock advance, and every sign-off check. The ECO stage, finishing, GDS and a whole
-``make signoff`` on route-7 are next.
+eco-7
+-----
+
+The threshold-voltage ECO on route-7's own extraction, in the sign-off modes' case
+analysis (``make gds FIRST_ROUTE=single ECO_INPUT=build/pnr/8_route.odb``):
+
+.. code-block:: text
+
+   before the ECO, func: setup -20.4 ps, hold -1.7 ps, SLVT 6.74%
+   setup round 1: 15 paths, 38 swaps so far
+   after the ECO, func: setup 6.6 ps, hold -1.7 ps, SLVT 6.76%
+   before the ECO, bist: setup 30.4 ps, hold 2.1 ps, SLVT 6.76%
+   ECO: 38 swaps for setup, 0 for hold
+
+   u_regs.nexus_lo[16]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  336.31  334.61   -1.69 (VIOLATED)
+
+On eco-6 the same timing gave -13.4 ps, as sign-off did. The hold swaps found no cell on
+the one failing hold path to slow.
+
+Not yet measured on this layout: electrical on extracted parasitics, the macro clock
+advance, and every sign-off check. A whole ``make signoff`` on eco-7 is next.

@@ -70,7 +70,7 @@ Own checks of the same ``make signoff``
    PASS reset xprop: 19 control outputs known at every clk edge from 8 to 40 after the resets fell
    utilization 52.29% (cells, taps and macros over the core)                   outline: all passed
    reg_clk mean insertion +33.1 ps against clk at the slow corner              FAIL (at most 30)
-   macro clock advance at FF 40.9 to 68.5 ps, nine macros over 60              FAIL (40 to 60)
+   macro clock advance at FF 40.9 to 68.5 ps, eight macros over 60             FAIL (40 to 60)
    clk skew 29.1 ps SS, 21.1 ps FF; reg_clk 46.8 ps SS, 10.9 ps FF
    SLVT share 7.19% of 92,534 standard cells                                   slvt_share: all passed
    chain lengths 788 to 789 flops, spread 0.13%                                scan_chains: all passed
