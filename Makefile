@@ -76,7 +76,7 @@ $(PNR)/repair.stamp: flow/eco_repair.tcl flow/padding.tcl flow/spef.tcl flow/ext
 $(PNR)/reroute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/repair.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/eco.stamp: flow/eco.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/reroute.stamp FORCE
+$(PNR)/eco.stamp: flow/eco.tcl flow/clocks.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/reroute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/finish.stamp: flow/finish.tcl flow/extract.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(PNR)/eco.stamp FORCE
@@ -191,11 +191,16 @@ $(PNR)/8_eco.spef: $(PNR)/eco.stamp $(ECO_INPUT)
 	mv $@.tmp $@
 	$(stage_end)
 
+# The setup swaps and the hold swaps run in sessions of their own (flow/eco.tcl says why).
 $(PNR)/8_eco.odb: $(PNR)/eco.stamp $(ECO_INPUT) $(PNR)/8_eco.spef
 	$(stage_begin)
-	INPUT_DB=$(ECO_INPUT) SPEF_FILE=$(PNR)/8_eco.spef OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FUNC) \
-	  REPORT_DIR=$(PNR)/reports \
+	INPUT_DB=$(ECO_INPUT) SPEF_FILE=$(PNR)/8_eco.spef OUTPUT_DB=$@.setup.tmp SDC_FILE=$(SDC_FUNC) \
+	  REPORT_DIR=$(PNR)/reports ECO_PHASE=setup \
 	  $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(PNR)/8_eco.log; test $${PIPESTATUS[0]} -eq 0
+	INPUT_DB=$@.setup.tmp SPEF_FILE=$(PNR)/8_eco.spef OUTPUT_DB=$@.tmp SDC_FILE=$(SDC_FUNC) \
+	  REPORT_DIR=$(PNR)/reports ECO_PHASE=hold \
+	  $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(PNR)/8_eco_hold.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $@.setup.tmp
 	mv $@.tmp $@
 	$(stage_end)
 

@@ -5,12 +5,16 @@
 # timed on extracted parasitics in the sign-off modes' own case analysis. The
 # parasitics come from a SPEF that a session of its own extracted, since
 # extract_parasitics drops the router's patch shapes from the database that it reads.
+# ECO_PHASE=setup trims the macro clock advance on the macro branch's cells and then
+# swaps for setup in func and bist; ECO_PHASE=hold, in a session of its own on that
+# phase's database, swaps for hold in every mode (the hold section says why).
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/clocks.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
@@ -27,6 +31,9 @@ foreach corner {slow fast} {
 set flavours {R L SL}
 set slvt_share_max 0.25
 set hold_setup_keep_ps 30
+# Hold is swapped up to this slack, not to zero: on eco-6 sign-off's own extraction read
+# the worst hold path 0.8 ps worse than the flow did (2.8 against 2.0 ps).
+set hold_swap_target_ps 3.0
 
 proc flavour_of {master} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -72,6 +79,21 @@ proc slvt_share {} {
     }
   }
   return [expr {double($slvt) / $cells}]
+}
+
+# A scan register one flavour slower, or NULL. Scan registers are barred from new cells
+# (dont_use), but a hold path's launch register may trade its clock-to-output for hold:
+# on eco-7 the reg_clk to clk path into u_regs.nexus_lo[16] had no slower cell left
+# between the registers (-1.7 ps), and its SDFHx1 launch register one flavour slower
+# gave 8.7 ps more.
+proc slower_register {inst} {
+  global flavours
+  set master [$inst getMaster]
+  if {![regexp {^(SDFH\w+_ASAP7_75t_)(L|SL)$} [$master getName] -> stem flavour]} {
+    return NULL
+  }
+  set next [lindex $flavours [expr {[lsearch -exact $flavours $flavour] - 1}]]
+  return [[ord::get_db] findMaster $stem$next]
 }
 
 # Cells on a path, the clock network aside
@@ -134,86 +156,259 @@ proc swap_for_setup {} {
   return $swaps
 }
 
-# Hold: cells of each failing path one flavour slower where their setup slack allows.
-# The candidates of a round are all read before any swap, since each swap makes the
-# timer find every required time again.
-proc swap_for_hold {} {
-  global hold_setup_keep_ps
-  set swaps 0
-  for {set round 1} {$round <= 6} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
-      -slack_max 0 -sort_by_slack]
-    if {[llength $ends] == 0} {
-      break
+# Hold: cells of each failing path one flavour slower where their setup slack allows,
+# found in one pass over every mode and swapped together. After any swap, the paths that
+# the timer finds in the same session can crash it on a stale timing arc (eco-8 trial:
+# hold paths read after the setup swaps stopped in Path::prevArc, with and without the
+# delays invalidated), so the hold swaps run in a session of their own, which reads only
+# slacks after its swaps.
+proc hold_candidates {chosen} {
+  global hold_setup_keep_ps hold_swap_target_ps
+  set ends [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
+    -slack_max $hold_swap_target_ps -sort_by_slack]
+  # Every path's cells are read before any setup slack: reading a pin's setup slack
+  # makes the timer search again, and the hold paths found before it then point at
+  # stale timing arcs (eco-8 trial: Path::prevArc stopped the session).
+  set cells {}
+  foreach path_end $ends {
+    lappend cells {*}[path_cells $path_end]
+  }
+  set path_count [llength $ends]
+  unset ends
+  foreach inst $cells {
+    set name [$inst getName]
+    if {[dict exists $chosen $name]} {
+      continue
     }
-    set chosen [dict create]
-    foreach path_end $ends {
-      foreach inst [path_cells $path_end] {
-        set name [$inst getName]
-        if {[dict exists $chosen $name]} {
-          continue
-        }
-        set slower [other_flavour $inst -1]
-        if {$slower == "NULL"} {
-          continue
-        }
-        set keep 1
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
-            if {$pin != "" && [get_property $pin slack_max] < $hold_setup_keep_ps} {
-              set keep 0
-            }
-          }
-        }
-        if {$keep} {
-          dict set chosen $name [list $inst $slower]
+    set slower [other_flavour $inst -1]
+    if {$slower == "NULL"} {
+      set slower [slower_register $inst]
+    }
+    if {$slower == "NULL"} {
+      continue
+    }
+    set keep 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+        if {$pin != "" && [get_property $pin slack_max] < $hold_setup_keep_ps} {
+          set keep 0
         }
       }
     }
-    dict for {name pair} $chosen {
-      lassign $pair inst slower
-      $inst swapMaster $slower
-      incr swaps
+    if {$keep} {
+      dict set chosen $name [list $inst $slower]
     }
-    puts "hold round $round: [llength $ends] paths, $swaps swaps so far"
+  }
+  puts "hold: $path_count paths under $hold_swap_target_ps ps, [dict size $chosen] cells chosen so far"
+  return $chosen
+}
+
+proc each_mode {what} {
+  worst_slacks "$what, func"
+  set_case_analysis 1 [get_ports mbist_mode]
+  worst_slacks "$what, bist"
+  set_case_analysis 0 [get_ports mbist_mode]
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  worst_slacks "$what, shift (functional periods)"
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
+# Macro clock advance by flavour
+# The plan puts every macro clock pin 40 to 60 ps ahead of the mean flop clock at FF.
+# The tree stage aims at 44 to 54 ps on placement parasitics, and the routed layout of
+# the sixth pass read 44.8 to 80.0 ps once extracted: the six macros under wire13956
+# (data bank 1 and metadata banks 0 and 1, north tier) were 63.7 to 80.0 ps ahead.
+# The macro branch from clk_macro_buffer down drives macros alone, so its cells can
+# change flavour without a new route: on that layout a BUFx2 delay buffer L to R took
+# 5.5 ps, an ICGx4 L to R 4.4 ps and the BUFx16f wire buffer SL to R 5.8 ps. Their
+# own cells alone left the two metadata macros at 61.8 and 64.3 ps (eco-8 trials), so
+# the shared cells nearer the root are slowed too, and a macro that would then fall
+# under the aim gets its own cells one flavour faster first.
+set macro_advance_aim_ps {46.0 57.0}
+set macro_advance_step_ps 6.0
+proc other_clock_master {inst step} {
+  set order {SL L R}
+  if {![regexp {^(\w+_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem flavour]} {
+    return NULL
+  }
+  set next [lindex $order [expr {[lsearch -exact $order $flavour] - $step}]]
+  if {$next == "" || [lsearch -exact $order $next] < 0} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem$next]
+}
+
+# Cells from each macro's clock gate up to clk_macro_buffer, the macro tree's root,
+# nearest first: {gate {cells}}
+proc macro_branches {} {
+  set branches {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set cells [list $gate]
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver == ""} {
+        error "the clock branch of [$gate getName] does not reach clk_macro_buffer"
+      }
+      lappend cells $driver
+      if {[$driver getName] == "clk_macro_buffer"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict set branches $gate $cells
+  }
+  return $branches
+}
+
+proc trim_macro_advance_by_flavour {} {
+  global macro_advance_aim_ps macro_advance_step_ps
+  lassign $macro_advance_aim_ps low high
+  set step $macro_advance_step_ps
+  set branches [macro_branches]
+  set below [dict create]
+  dict for {gate cells} $branches {
+    foreach cell $cells {
+      dict lappend below [$cell getName] $gate
+    }
+  }
+  set swaps 0
+  # A cell moves one way only, so that the rounds cannot undo each other.
+  set direction [dict create]
+  for {set round 1} {$round <= 12} {incr round} {
+    set advances [macro_advances_ps fast]
+    set sped [dict create]
+    set over [lsort -real -decreasing -stride 2 -index 1 \
+      [dict filter $advances script {gate advance} {expr {$advance > $high}}]]
+    set low_set [dict filter $advances script {gate advance} {expr {$advance < $low + $step}}]
+    puts [format "macro clock advance at FF, round %d: %.1f to %.1f ps, %d macros over %.1f" $round \
+      [tcl::mathfunc::min {*}[dict values $advances]] [tcl::mathfunc::max {*}[dict values $advances]] \
+      [expr {[llength $over] / 2}] $high]
+    if {[llength $over] == 0} {
+      return $swaps
+    }
+    set chosen [dict create]
+    foreach {gate advance} $over {
+      puts [format "  %s %.1f ps ahead" [$gate getName] $advance]
+      # The cell farthest from the macro whose macros all stay in the aim once slowed
+      set blocked {}
+      foreach cell [lreverse [dict get $branches $gate]] {
+        set name [$cell getName]
+        set slower [other_clock_master $cell -1]
+        if {[dict exists $chosen $name]} {
+          break
+        }
+        if {[dict exists $direction $name] && [dict get $direction $name] != -1} {
+          set slower NULL
+        }
+        set low_below [lmap other [dict get $below $name] {
+          expr {[dict exists $low_set $other] ? $other : [continue]}
+        }]
+        if {$slower != "NULL" && [llength $low_below] == 0} {
+          dict set chosen $name [list $cell $slower -1]
+          break
+        }
+        if {$slower != "NULL"} {
+          lappend blocked {*}$low_below
+        }
+      }
+      # Macros that block a shared cell get one of their own cells one flavour faster
+      foreach other [lsort -unique $blocked] {
+        if {[dict exists $sped [$other getName]]} {
+          continue
+        }
+        dict set sped [$other getName] 1
+        foreach cell [dict get $branches $other] {
+          set name [$cell getName]
+          if {[llength [dict get $below $name]] > 1} {
+            break
+          }
+          set faster [other_clock_master $cell 1]
+          if {[dict exists $direction $name] && [dict get $direction $name] != 1} {
+            set faster NULL
+          }
+          if {$faster != "NULL" && ![dict exists $chosen $name]} {
+            dict set chosen $name [list $cell $faster 1]
+            break
+          }
+        }
+      }
+    }
     if {[dict size $chosen] == 0} {
-      break
+      puts "macro clock advance: no cell left to change"
+      return $swaps
+    }
+    dict for {name change} $chosen {
+      lassign $change cell master way
+      puts "  $name [[$cell getMaster] getName] to [$master getName]"
+      $cell swapMaster $master
+      dict set direction $name $way
+      incr swaps
     }
   }
   return $swaps
 }
 
-# Functional mode, then BIST mode
-lassign [worst_slacks "before the ECO, func"] setup_before hold_before
-report_tns -digits 1 > $report_dir/8_eco_before.rpt
-report_worst_slack -max -digits 1 >> $report_dir/8_eco_before.rpt
-report_worst_slack -min -digits 1 >> $report_dir/8_eco_before.rpt
-set setup_swaps [swap_for_setup]
-set hold_swaps [swap_for_hold]
-worst_slacks "after the ECO, func"
-set_case_analysis 1 [get_ports mbist_mode]
-worst_slacks "before the ECO, bist"
-incr setup_swaps [swap_for_setup]
-incr hold_swaps [swap_for_hold]
-worst_slacks "after the ECO, bist"
-set_case_analysis 0 [get_ports mbist_mode]
-
-# Shift mode, for hold alone: its 10 ns period leaves setup far from binding
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-worst_slacks "before the ECO, shift (functional periods)"
-incr hold_swaps [swap_for_hold]
-worst_slacks "after the ECO, shift (functional periods)"
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-worst_slacks "after the ECO, func again"
-puts "ECO: $setup_swaps swaps for setup, $hold_swaps for hold"
+set phase $::env(ECO_PHASE)
+if {$phase == "setup"} {
+  set clock_swaps [trim_macro_advance_by_flavour]
+  puts "ECO: $clock_swaps macro clock cells one flavour slower or faster"
+  # Functional mode, then BIST mode
+  lassign [worst_slacks "before the ECO, func"] setup_before hold_before
+  report_tns -digits 1 > $report_dir/8_eco_before.rpt
+  report_worst_slack -max -digits 1 >> $report_dir/8_eco_before.rpt
+  report_worst_slack -min -digits 1 >> $report_dir/8_eco_before.rpt
+  set setup_swaps [swap_for_setup]
+  worst_slacks "after the setup swaps, func"
+  set_case_analysis 1 [get_ports mbist_mode]
+  worst_slacks "before the setup swaps, bist"
+  incr setup_swaps [swap_for_setup]
+  worst_slacks "after the setup swaps, bist"
+  set_case_analysis 0 [get_ports mbist_mode]
+  puts "ECO: $setup_swaps swaps for setup"
+} elseif {$phase == "hold"} {
+  # Every mode's candidates first (shift with its 10 ns period leaves setup far from
+  # binding, so it is read for hold alone), then one set of swaps.
+  each_mode "before the hold swaps"
+  set chosen [hold_candidates [dict create]]
+  set_case_analysis 1 [get_ports mbist_mode]
+  set chosen [hold_candidates $chosen]
+  set_case_analysis 0 [get_ports mbist_mode]
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  set chosen [hold_candidates $chosen]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set registers 0
+  dict for {name pair} $chosen {
+    lassign $pair inst slower
+    puts "hold: $name [[$inst getMaster] getName] to [$slower getName]"
+    if {[slower_register $inst] != "NULL"} {
+      incr registers
+    }
+    $inst swapMaster $slower
+  }
+  each_mode "after the hold swaps"
+  puts "ECO: [dict size $chosen] swaps for hold, $registers of them launch registers"
+} else {
+  error "ECO_PHASE must be setup or hold, not '$phase'"
+}
 
 check_placement -verbose
 check_supplies $block
 write_db $::env(OUTPUT_DB)
 
-report_worst_slack -max -digits 1 > $report_dir/8_eco_after.rpt
-report_worst_slack -min -digits 1 >> $report_dir/8_eco_after.rpt
-report_tns -digits 1 >> $report_dir/8_eco_after.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/8_eco_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/8_eco_hold.rpt
+report_worst_slack -max -digits 1 > $report_dir/8_eco_after_$phase.rpt
+report_worst_slack -min -digits 1 >> $report_dir/8_eco_after_$phase.rpt
+report_tns -digits 1 >> $report_dir/8_eco_after_$phase.rpt
+if {$phase == "hold"} {
+  report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/8_eco_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/8_eco_hold.rpt
+}
