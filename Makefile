@@ -64,9 +64,12 @@ $(PNR)/cts.stamp: flow/cts.tcl flow/padding.tcl flow/modes.tcl flow/clocks.tcl f
 $(PNR)/groute.stamp: flow/groute.tcl flow/clocks.tcl flow/padding.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/macros.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/cts.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-# FIRST_ROUTE=single routes once with more rounds, for ECO_INPUT=$(PNR)/8_route.odb
-# (flow/droute.tcl); the stamp holds the stage, so a change of it routes again.
-FIRST_ROUTE ?= route
+# The default routes once with more rounds (stage 'single' of flow/droute.tcl) and takes
+# that route straight to the swaps of the ECO, as the sixth pass did (route-7: zero
+# markers). FIRST_ROUTE=route with ECO_INPUT=$(PNR)/8_2_reroute.odb gives the older
+# path of a short first route, a repair on its extraction and a second route of the
+# whole block. The stamp holds the stage, so a change of it routes again.
+FIRST_ROUTE ?= single
 $(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^),ROUTE_STAGE=$(FIRST_ROUTE))
 
@@ -181,9 +184,8 @@ $(PNR)/8_2_reroute.odb: $(PNR)/reroute.stamp $(PNR)/8_1_repair.odb
 	mv $@.tmp $@
 	$(stage_end)
 
-# ECO_INPUT=$(PNR)/8_route.odb gives the first routed database to the swaps alone, for a
-# look at a new layout before the repair and second route.
-ECO_INPUT ?= $(PNR)/8_2_reroute.odb
+# The swaps take the first routed database by default (see FIRST_ROUTE above).
+ECO_INPUT ?= $(PNR)/8_route.odb
 $(PNR)/8_eco.spef: $(PNR)/eco.stamp $(ECO_INPUT)
 	$(stage_begin)
 	INPUT_DB=$(ECO_INPUT) OUTPUT_SPEF=$@.tmp \
