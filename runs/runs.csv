@@ -59,3 +59,4 @@ cts-9,place-9 with the stages of rel,clock tree,flow,,,,,,,,"macro advance 44.0 
 grt-9,cts-9 with the stages of rel,global route,flow,15.2,,10.0,0,,,,"0 overflow (0 in the data mover band); 1,443 slew buffers, setup +15.2 ps with scan_en at 0, 119 hold buffers, shift removal +32.1 ps with 6 buffers; allocator box x 261-307, y 119-129 um: mean usage 70.0% (grt-8: 86.4%), 12 gcells at 90% or more (366), 13.3 pins/um2 (17.7); 43 minutes; two earlier starts with a second macro clock trim stopped at EST-0104"
 route-7,grt-9 with the stage of rel (FIRST_ROUTE=single),detailed route,,,,,,0,,,"zero markers after the tenth pass, 73 minutes on 14 threads (route-6: 41 after eleven, 126 minutes); markers by pass 36,695 6,717 5,022 397 81 40 26 22 22 0; wire length 1,359,066 um"
 eco-7,route-7 with the stage of rel (ECO_INPUT=8_route.odb),threshold-voltage ECO,func,6.6,0.0,-1.7,,,,,"38 swaps for setup on route-7's extracted parasitics (-20.4 ps before); bist +30.4 ps; hold -1.7 ps on one path (u_regs.nexus_lo[16]) that no swap slows"
+eco-8,route-7 with the ECO of 2c0802f (make gds FIRST_ROUTE=single ECO_INPUT=8_route.odb),macro clock trim and threshold-voltage ECO,func,11.9,0.0,3.0,,,,,"47 macro-tree cells one flavour slower or faster in 8 rounds: macro clock advance at FF 44.8-80.0 ps to 47.6-55.5 ps; 0 setup swaps (the trim took func setup from +6.6 to +11.9 ps); 9 hold swaps, 8 of them launch registers (u_regs.w_data), hold -1.6 to +3.0 ps in func, bist and shift on the flow's timing; bist setup +30.4 ps; SLVT 6.77%; 15 minutes at 8 threads"
