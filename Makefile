@@ -264,7 +264,9 @@ include scripts/views.mk
 # The whole sign-off run on the final layout, then the project's own checks of what it
 # does not measure. The own checks run even when sign-off fails, and either failure
 # fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# The own checks run beside the sign-off run, whose log is shown when it ends.
+# The own checks run beside the sign-off run, whose log is shown when it ends. They and
+# the views keep going past a failing check (-k): in signoff-6 the metrics' failure
+# stopped the views half built.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_THREADS := 8
 .PHONY: signoff own-checks
@@ -274,7 +276,7 @@ signoff: $(PNR)/final.gds $(PNR)/bumps.toml
 	@date -u +"%FT%TZ begin signoff" >> $(STAGE_TIMES)
 	signoff run signoff/tickseed.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
-	  $(MAKE) -j 2 own-checks views; own=$$?; \
+	  $(MAKE) -k -j 2 own-checks views; own=$$?; \
 	  wait $$run; verdict=$$?; cat $(SIGNOFF_OUT).log; \
 	  date -u +"%FT%TZ end signoff" >> $(STAGE_TIMES); \
 	  test $$verdict -eq 0 -a $$own -eq 0
