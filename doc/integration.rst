@@ -10,18 +10,23 @@ MBIST and 16 scan chains, and it is fed from chip bumps directly above
 it. The ports and their protocols are specified in *Tickseed-MPF interface*.
 
 The block is not signed off. The latest whole sign-off run was made on the
-final layout of the fifth pass at this outline. It ended SIGNOFF OPEN with
-setup missed by 13.4 ps at SS in func on three internal endpoints
-(``u_ingress.aq_head`` to ``u_meta.n_word``), 48 pins over the slew limit at SS
-and one over the capacitance limit, 41 router markers with 11 shorts among
-them, 4 DRC faults in the 166 of 828 windows that the deck checked, 10 LVS
-shorts, and 25 of 30 mutants caught against a bar of 85% (run signoff-5). Hold
-passes in every mode and reset removal in shift, and the power and static IR
-drop checks pass. The slew misses, the DRC faults, the LVS shorts and 38 of the
-41 router markers lie among the slot allocator's cells at x 260 to 307 um, y
-119 to 129 um, and the other three markers are at macro corners. The project's
-own checks of the same run fail on the clock trees (Clocks). Every figure below
-that was measured names the run that gave it.
+final layout of the sixth pass at this outline, after its ECO eco-8 (run
+signoff-7). It ended SIGNOFF OPEN on two checks. Hold is missed at FF by up to
+5.0 ps on seven paths from input ports in func, bist and shift (Ports and
+pins), and 59 pins are over the slew limit at SS in every mode. The slew pins
+are the loads of two placement repair buffers' nets along the east and west
+edges of the core (``place12004`` at x 312 to 350 um, y 57 to 86 um, and
+``place11806`` at x 3 to 18 um, y 113 to 140 um), which no repair on
+extracted parasitics has reached. Setup passes in every mode, the closest by
+11.9 ps at SS in func, and so does reset removal in shift. The sixth pass
+spread the slot allocator's cluster that held the earlier router markers, DRC
+faults and LVS shorts, and routing now passes with no marker, LVS with no
+short and DRC in the 166 of 828 windows that the deck checked. The power and
+static IR drop checks pass, and 26 of 30 mutants are caught against a bar of
+85%. The project's own checks of the same run stopped at the scan simulations
+(Modes and test), so the own clock, outline, reset and BIST checks did not
+run on this layout. Every figure below that was measured names the run that
+gave it.
 
 Clocks
 ------
@@ -47,37 +52,42 @@ therefore stay within 8 ps for hold and 35 ps for setup. The two trees inside
 the block are timed together at sign-off, so they take nothing from that
 allowance.
 
-.. list-table:: Mean clock arrival at the registers (run signoff-5)
+.. list-table:: Mean clock arrival at the registers (run signoff-7)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``reg_clk``
    * - SS
-     - 512.6 ps
-     - 545.7 ps
+     - 506.5 ps
+     - 525.3 ps
    * - TT
-     - 383.7 ps
-     - 392.4 ps
+     - 379.2 ps
+     - 376.9 ps
    * - FF
-     - 311.5 ps
-     - 303.1 ps
+     - 307.6 ps
+     - 290.3 ps
 
 The port budgets count from these mean arrivals. The registers of a neighbour
 should therefore see each clock edge when the registers of the block do, which
-at SS is about 513 ps after the edge reaches the clock pin. The port registers
-lie within 14.3 ps of the mean for ``clk`` and 6.2 ps for ``reg_clk`` at all
-three corners in func and bist (run signoff-5). In shift mode the tester drives
+at SS is about 506 ps after the edge reaches the clock pin. The port registers
+lie within 22.5 ps of the mean for ``clk`` and 5.1 ps for ``reg_clk`` at all
+three corners in func and bist (run signoff-7). In shift mode the tester drives
 one 10 ns clock onto both pins.
 
-At SS the mean arrival of ``reg_clk`` is 33.1 ps later than that of ``clk``,
-over the 30 ps to which *Tickseed-MPF specification* (Clocking and power)
-matches the two trees, and at FF it is 8.4 ps earlier. Eight of the 22 macro
-clocks are 60.3 to 68.5 ps ahead of the mean flop clock at FF, beyond the 40 to
-60 ps of the same section. Both are misses of the project's own clock check
-(run signoff-5). Sign-off times every path between the two clocks and every
-macro path with these arrivals, and none of them fails, although the macro
-paths are estimates (Figures from typical SRAM models).
+At SS the mean arrival of ``reg_clk`` is 18.8 ps later than that of ``clk``,
+and at FF it is 17.3 ps earlier, both within the 30 ps to which
+*Tickseed-MPF specification* (Clocking and power) matches the two trees (run
+signoff-7). The same section puts the macro clocks 40 to 60 ps ahead of the
+mean flop clock at FF. The ECO eco-8 trimmed that advance by moving 47 cells
+of the macro clock tree one threshold-voltage flavour slower or faster, which
+took the 22 macros from 44.8 to 80.0 ps to 47.6 to 55.5 ps at FF on the
+extraction of the routed layout (run eco-8). The project's own clock check,
+which measures the advance on the final layout, did not run in signoff-7, so
+the advance after the ECO has no sign-off figure. Sign-off times every path
+between the two clocks and every macro path with these arrivals, and none of
+them fails, although the macro paths are estimates (Figures from typical SRAM
+models).
 
 Resets
 ------
@@ -216,6 +226,17 @@ In shift each port has 5,000 ps of the 10 ns period on both sides, against
 ``reg_clk`` for the AXI ports and ``reg_rst_n`` and against ``clk`` for the
 rest.
 
+In run signoff-7 seven paths from five input ports miss hold at FF with the
+0 ps minimum, in func, bist and shift: from ``scan_in[12]`` (by 5.0 ps) and
+``scan_in[10]`` (1.0 ps) into the ingress registers, from ``cqa_data[14]``
+(3.0 ps) and ``cqa_data[70]`` (0.8 ps) into ``u_match_a``, and from
+``cqb_data[111]`` (2.6 ps) into ``u_match_b``. Sign-off counts these budgets
+from a reference register whose early clock arrival at FF is 287.9 ps, about
+10 ps before that of the register that the flow's own timing picks (297.7 ps,
+run eco-8), so the flow's hold repair saw these paths with 5 to 7 ps of
+margin. Until they are repaired, each of these ports needs as much hold time
+outside the block as its path misses by, instead of 0 ps.
+
 The pins are grouped by interface along each edge. West and east pins are on
 M4 and M6, at least two tracks apart. The data mover pins alternate between
 M5 (even bits) and M7 (odd bits). The exact place and layer of each pin are
@@ -330,25 +351,25 @@ inputs, in the same order at the same x so that the bus runs straight
 through (Pin orders). Each side of the bus has 530 ps of the period outside
 the block.
 
-In run signoff-5 all 592 ``dm_in`` bits meet hold into ``u_dm_north`` in
-every mode, the closest by 33.3 ps at FF. The north neighbour therefore needs
+In run signoff-7 all 592 ``dm_in`` bits meet hold into ``u_dm_north`` in
+every mode, the closest by 33.6 ps at FF. The north neighbour therefore needs
 no more hold time than the 0 ps minimum of the budget.
 
 Power
 -----
 
-The power of the block at sign-off is 97.7 mW (run signoff-5), an estimate
+The power of the block at sign-off is 98.7 mW (run signoff-7), an estimate
 because the macros have typical-only models. It was computed at the SS corner
 in func mode, with ``clk`` at 1.176 ns and ``reg_clk`` at 2.352 ns, on the
 final netlist with extracted parasitics. The activity of all pins comes from
 the workload run of the testbench on that netlist over its whole 10.7 us (run
-signoff-5). That run sends 4,000 commands back to back, one every two cycles,
+signoff-7). That run sends 4,000 commands back to back, one every two cycles,
 over 32 nexuses, with the controllers answering after short delays and
 repeating 2% of their completions, and with one path lost and restored in the
 middle. It also puts new random data on ``dm_in`` in each cycle, so each bus
 bit toggles in half of the cycles. Glitches are not counted.
 
-.. list-table:: Power by group (run signoff-5)
+.. list-table:: Power by group (run signoff-7)
    :header-rows: 1
 
    * - Group
@@ -357,13 +378,13 @@ bit toggles in half of the cycles. Glitches are not counted.
        the specification (39.2 mW in all)
      - 55.2 mW
    * - Combinational cells
-     - 18.5 mW
+     - 18.9 mW
    * - Sequential cells
      - 13.0 mW
    * - Clock trees
-     - 11.0 mW
+     - 11.6 mW
    * - Total
-     - 97.7 mW
+     - 98.7 mW
 
 In bist all 22 macros are clocked in each cycle, which gives the highest
 power of the block. The macros alone then draw about 92 mW by the estimate of
@@ -404,8 +425,8 @@ grid by ``make bumps``.
      - 28
      - 204
 
-At the workload's power the drop is 2.03% (12.8 mV) on VDD and 2.06% (12.9 mV)
-on VSS, against the limit of 3% (18.9 mV at 0.63 V) (run signoff-5). These are
+At the workload's power the drop is 2.17% (13.7 mV) on VDD and 1.91% (12.0 mV)
+on VSS, against the limit of 3% (18.9 mV at 0.63 V) (run signoff-7). These are
 estimates, since the power is. The figure holds only for a chip that puts its
 bumps on this grid. Each feed point is an ideal supply, so the drop in the
 package, the bumps and the chip metal up to the M9 straps is not in it. The
@@ -464,23 +485,30 @@ registers are valid from then on. BIST is left under ``rst_n`` in the same
 way, and the nexus table must then be reloaded, because the test overwrites
 all macros. The BIST run of the testbench measures 5,124 cycles and passes on
 the RTL and on the final netlist, as does its run with planted faults, which
-flags the faulty macros and no others (run signoff-5).
+flags the faulty macros and no others (run signoff-7). The project's own
+March C- simulations of every macro, with an abort and two fault maps, did not
+run in signoff-7. They last passed on the RTL and on the sixth pass's netlist
+before the ECO (run signoff-6).
 
 In test mode (``test_mode`` 1) the resets come straight from the pins and each
 collar drives the read data of its macro from the macro inputs, so the logic
 around each macro is observable. The 16 chains run from ``scan_in`` to
-``scan_out`` and are 788 or 789 flops long, with one lockup
-latch where a chain passes from the ``reg_clk`` flops to the ``clk`` flops
-(run signoff-5). Every scan flop inverts, because the ASAP7 scan flop has
-only an inverted output. A bit therefore reaches ``scan_out`` after N shifts,
+``scan_out`` and are 788 or 789 flops long, with one lockup latch where a
+chain passes from the ``reg_clk`` flops to the ``clk`` flops (run signoff-6).
+The own chain check, which reads these from the chain report, did not run in
+signoff-7. Every scan flop inverts, because the ASAP7 scan flop has only an
+inverted output. A bit therefore reaches ``scan_out`` after N shifts,
 complemented when the chain length N is odd. The chain report of the scan
 stage gives the length and polarity of each chain. The shift simulation through
-all 16 chains passes on the final netlist at 10 ns (run signoff-5). The RTL
-has no chains, and its ``scan_out`` is 0. No capture patterns come with the
-block.
+all 16 chains and the capture simulation through the 22 bypasses passed on the
+sixth pass's netlist before the ECO (run signoff-6). In run signoff-7 both
+failed in their compile, which has a model of the ``ICGx4`` macro clock gate
+in the L flavour only, where eco-8 put 3 of these gates in R and 12 in SL.
+They count as failed until the models cover every flavour. The RTL has no
+chains, and its ``scan_out`` is 0. No capture patterns come with the block.
 
-Reset removal in shift passes from both reset pins, the closest by 30.3 ps at
-FF from ``reg_rst_n`` to its synchronizer (run signoff-5).
+Reset removal in shift passes from both reset pins, the closest by 21.0 ps at
+FF from ``reg_rst_n`` to its synchronizer (run signoff-7).
 
 Memory BIST on the tester
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,8 +605,8 @@ figures rest on it and are estimates:
 * the timing of all paths that start or end at a macro, at all corners of
   sign-off and of the Liberty view of the block
 * the macro clock advance against the flops
-* the power (97.7 mW, run signoff-5) and the static IR drop (2.03% and 2.06%,
-  run signoff-5)
+* the power (98.7 mW, run signoff-7) and the static IR drop (2.17% and 1.91%,
+  run signoff-7)
 * the power of bist (about 92 mW in the macros, estimated by the specification)
 
 The macros have no layout either. In the GDS they are empty cells, and their
