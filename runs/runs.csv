@@ -62,3 +62,4 @@ eco-7,route-7 with the stage of rel (ECO_INPUT=8_route.odb),threshold-voltage EC
 eco-8,route-7 with the ECO of 2c0802f (make gds FIRST_ROUTE=single ECO_INPUT=8_route.odb),macro clock trim and threshold-voltage ECO,func,11.9,0.0,3.0,,,,,"47 macro-tree cells one flavour slower or faster in 8 rounds: macro clock advance at FF 44.8-80.0 ps to 47.6-55.5 ps; 0 setup swaps (the trim took func setup from +6.6 to +11.9 ps); 9 hold swaps, 8 of them launch registers (u_regs.w_data), hold -1.6 to +3.0 ps in func, bist and shift on the flow's timing; bist setup +30.4 ps; SLVT 6.77%; 15 minutes at 8 threads"
 signoff-6,eco-7 (sixth pass) with the sources of 0ae2aaa,whole sign-off,func,6.6,,-5.0,,0,52.58,13154.5,"SIGNOFF FAIL only on three stale pending rows (routing, DRC and LVS now pass); open: hold at FF -5.0 ps on 8 endpoints (7 from input ports), 59 slew pins on two placement repair buffers' nets; 24 checks pass; own metrics: utilization 52.58% and six macros 63.7-80.0 ps ahead fail; power 98.7 mW; 2 h 20 min"
 signoff-7,eco-8 (sixth pass) with the sources of 5ca6ecc,whole sign-off,func,11.9,,-5.0,,0,52.58,13154.5,"SIGNOFF OPEN: 27 checks pass (routing, DRC, LVS, IR 2.17%/1.91%, mutants 26 of 30); open: hold at FF -5.0 ps on 7 input-port endpoints, 59 slew pins on two repair buffers' nets; bist setup +16.4 ps, shift removal +21.0 ps; own checks (run again at 205c9c5 after a missing clock gate model stopped the scan simulations): macro advance 47.6-55.5 ps and reg_clk +18.8/-17.3 ps pass, utilization 52.58% fails; views built and read back; power 98.7 mW; 1 h 53 min"
+views-2,eco-8 (sixth pass) at 205c9c5,hand-off views,,,,,,,,,"make -k -j 2 own-checks views after signoff-7: every view written and read back (ODB, DEF, netlists, GDS, LEF with Liberty at SS/TT/FF, SPEF, SDC of func/bist/shift), the four pin orders equal the layout; 14 minutes with the own checks"
