@@ -73,6 +73,24 @@ the same layout from 14:50 to 15:04:
    chain lengths 788 to 789 flops, spread 0.13% of the shortest
    views: every view written to build/views and read back
 
+Cause of the slew misses
+------------------------
+
+The two nets come from placement's repair with their loads (place12004 drives 53 in
+4_place.odb). The global-route stage's repair_design ended with none left over
+(``Found 737 slew violations``, ``Inserted 1443 buffers in 843 nets``, 0 remaining), but
+its database, read again with global-route parasitics, has the same pins over the limit:
+
+.. code-block:: text
+
+   _127796_/A2                           320.00  383.56  -63.56 (VIOLATED)
+   _100001_/A2 slew SS 345.355316
+
+The setup repair runs after the electrical repair in that stage and resized 572
+instances (96 of them up), and nothing repairs slew after it. Larger loads on these nets
+are the likely cause, though which of the loads were resized was not read. Either way a
+second electrical repair after the timing repair at the global route would see them.
+
 Not done
 --------
 
