@@ -92,9 +92,10 @@ Open, each with its figure and cause (signoff-7; the first two are on `signoff/p
   of margin that sign-off does not see. Their cells are already of the slowest flavour, so
   they need hold buffers on the input ports before the route (runs/signoff-6.rst).
 - Slew: 59 loads of two placement repair buffers' nets (BUFx10 driving 54 and 63 loads over
-  30 to 40 um) read up to 399 ps once extracted. The flow has no repair on extracted
-  parasitics that keeps the route, since a new session's detailed route routes the whole block
-  again (runs/eco-8.rst).
+  30 to 40 um) read up to 399 ps once extracted, and already 384 ps on the global route's
+  parasitics. The global-route stage repairs slew before its setup repair and not after it
+  (runs/signoff-7.rst). A buffer cannot be added after the route here, since a new session's
+  detailed route routes the whole block again (runs/eco-8.rst).
 - Utilization 52.58% against the own band of 51.5 to 52.5%: the spread placement's longer
   wires took cell area from 12,928 to 13,155 um2.
 - Release 1.0, which needs a clean-checkout run with these closed.
