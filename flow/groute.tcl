@@ -12,6 +12,35 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 # The dm_in ports get their extra hold margin as an earlier minimum arrival.
 set_input_delay -min [expr {-$dm_in_hold_margin}] {*}[at_mean_arrival clk] [get_ports dm_in*]
+
+# Settings of this stage
+# Hold margin of the other data inputs. Every port budget counts from the register
+# nearest the mean clock arrival. The flow's sessions load all three corners and pick
+# that register over all of them; sign-off's fast-corner session picks its own, which
+# in signoff-7 sat about 10 ps earlier in the tree (u_data.g_bank[3].g_lane[2].u_collar.fail,
+# 288.0 ps against about 297.7 ps). Seven paths from input ports that the flow timed at
+# +4.8 to +7 ps then missed hold by up to 5.0 ps. The data inputs therefore arrive
+# input_hold_margin earlier in this stage's hold repair, as dm_in does. The clocks, the
+# resets, scan_en, test_mode and mbist_mode are left as the SDC has them.
+set input_hold_margin 15
+# Slew margin of the electrical repairs on global-route parasitics.
+set groute_slew_margin 20
+set core_inputs {}
+set register_inputs {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {[string match dm_in* $name] || $name in {clk reg_clk rst_n reg_rst_n scan_en test_mode mbist_mode}} {
+    continue
+  }
+  if {[string match axi_* $name]} {
+    lappend register_inputs $port
+  } else {
+    lappend core_inputs $port
+  }
+}
+set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] $core_inputs
+set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival reg_clk] $register_inputs
+puts "input hold margin $input_hold_margin ps on [llength $core_inputs] clk and [llength $register_inputs] reg_clk inputs"
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 scale_layer_capacitance $wire_cap_scale
 set block [ord::get_db_block]
@@ -104,7 +133,7 @@ set allow -allow_congestion
 # Repair on global-route parasitics
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design_every_net -slew_margin $slew_margin -cap_margin $cap_margin \
+repair_design_every_net -slew_margin $groute_slew_margin -cap_margin $cap_margin \
   -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
@@ -118,6 +147,19 @@ repair_reset_removal_shift $reset_removal_margin $report_dir/7_shift_resets.rpt 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_timing.rpt {*}$allow
+
+# Electrical repair after the timing repair
+# The timing repair resizes and buffers after the electrical repair above (grt-9: 572
+# instances resized, 96 of them up), and its larger loads are not repaired again. In
+# signoff-7 the 59 slew misses were the loads of two placement buffers (BUFx10, 53 and
+# 62 loads at the east and west core edges) whose nets already read 384 ps on grt-9's
+# own global-route parasitics. The repair therefore runs once more on the final netlist.
+estimate_parasitics -global_routing
+repair_design_every_net -slew_margin $groute_slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_final.rpt {*}$allow
 
 # Antennas
 # The ASAP7 technology LEF carries no antenna rules, so this finds nothing there; it
@@ -139,3 +181,4 @@ report_worst_slack -min -digits 1 >> $report_dir/7_slack.rpt
 report_tns -digits 1 >> $report_dir/7_slack.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report_dir/7_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $report_dir/7_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_electrical.rpt
