@@ -63,3 +63,6 @@ eco-8,route-7 with the ECO of 2c0802f (make gds FIRST_ROUTE=single ECO_INPUT=8_r
 signoff-6,eco-7 (sixth pass) with the sources of 0ae2aaa,whole sign-off,func,6.6,,-5.0,,0,52.58,13154.5,"SIGNOFF FAIL only on three stale pending rows (routing, DRC and LVS now pass); open: hold at FF -5.0 ps on 8 endpoints (7 from input ports), 59 slew pins on two placement repair buffers' nets; 24 checks pass; own metrics: utilization 52.58% and six macros 63.7-80.0 ps ahead fail; power 98.7 mW; 2 h 20 min"
 signoff-7,eco-8 (sixth pass) with the sources of 5ca6ecc,whole sign-off,func,11.9,,-5.0,,0,52.58,13154.5,"SIGNOFF OPEN: 27 checks pass (routing, DRC, LVS, IR 2.17%/1.91%, mutants 26 of 30); open: hold at FF -5.0 ps on 7 input-port endpoints, 59 slew pins on two repair buffers' nets; bist setup +16.4 ps, shift removal +21.0 ps; own checks (run again at 205c9c5 after a missing clock gate model stopped the scan simulations): macro advance 47.6-55.5 ps and reg_clk +18.8/-17.3 ps pass, utilization 52.58% fails; views built and read back; power 98.7 mW; 1 h 53 min"
 views-2,eco-8 (sixth pass) at 205c9c5,hand-off views,,,,,,,,,"make -k -j 2 own-checks views after signoff-7: every view written and read back (ODB, DEF, netlists, GDS, LEF with Liberty at SS/TT/FF, SPEF, SDC of func/bist/shift), the four pin orders equal the layout; 14 minutes with the own checks"
+grt-10a,cts-9 with the global-route stage of the seventh pass at groute_slew_margin 30,global route,flow,15.2,,7.0,0,,52.68,13231.1,"input hold margin 15 ps on 682 data inputs (692 hold buffers); 1,443 + 138 slew buffers; utilization over the band; 38 minutes at 5 threads"
+grt-10b,cts-9 with the global-route stage of the seventh pass at groute_slew_margin 20,global route,flow,15.0,,7.2,0,,52.47,13070.6,"input hold margin 15 ps on 682 data inputs (674 hold buffers, grt-9: 119); 589 + 97 slew buffers (grt-9: 1,443) and no violator after the second electrical repair; taken on; 31 minutes at 5 threads"
+grt-10c,cts-9 with the global-route stage of the seventh pass at groute_slew_margin 12,global route,,,,,,,,,"382 slew buffers, then DPL-0036 on one buffer (wire19918) in the legalisation; stopped"
