@@ -66,3 +66,6 @@ views-2,eco-8 (sixth pass) at 205c9c5,hand-off views,,,,,,,,,"make -k -j 2 own-c
 grt-10a,cts-9 with the global-route stage of the seventh pass at groute_slew_margin 30,global route,flow,15.2,,7.0,0,,52.68,13231.1,"input hold margin 15 ps on 682 data inputs (692 hold buffers); 1,443 + 138 slew buffers; utilization over the band; 38 minutes at 5 threads"
 grt-10b,cts-9 with the global-route stage of the seventh pass at groute_slew_margin 20,global route,flow,15.0,,7.2,0,,52.47,13070.6,"input hold margin 15 ps on 682 data inputs (674 hold buffers, grt-9: 119); 589 + 97 slew buffers (grt-9: 1,443) and no violator after the second electrical repair; taken on; 31 minutes at 5 threads"
 grt-10c,cts-9 with the global-route stage of the seventh pass at groute_slew_margin 12,global route,,,,,,,,,"382 slew buffers, then DPL-0036 on one buffer (wire19918) in the legalisation; stopped"
+route-8,grt-10b with the stages of 3496131 (FIRST_ROUTE=single),detailed route,,,,,,0,,,"zero markers after the ninth pass, 41 minutes on 14 threads (route-7: ten passes, 73 minutes); markers by pass 36,102 6,797 4,840 258 48 15 13 13 0; wire length 1,359,012 um"
+eco-9,route-8 with the ECO of 3496131 (make gds),macro clock trim and threshold-voltage ECO,func,1.9,0.0,3.1,,,52.47,13070.6,"42 macro-tree cells one flavour slower or faster: macro clock advance at FF 43.6-78.2 ps to 47.8-53.9 ps; 31 setup swaps (func -5.7 to +1.9 ps); 7 hold swaps, 6 of them launch registers (hold -0.7 to +3.1 ps); bist +15.7 ps setup, +4.1 ps hold on the flow's timing; SLVT 6.46%; 6 minutes"
+signoff-8,eco-9 (seventh pass) with the sources of 627d030,whole sign-off,func,1.9,,3.1,,0,52.47,13070.6,"SIGNOFF PASS: 30 checks pass (slack, electrical, routing, DRC, LVS, IR 2.14%/1.98%, mutants 26 of 30); setup +1.9 ps SS func and bist, hold +3.1 ps FF, shift removal +24.2 ps, worst slew 312 ps of 320; own checks pass (scan shift and capture run again after a missing chain report in the build folder; utilization 52.47%, macro advance 47.8-53.9 ps, reg_clk +17.3/-16.3 ps); power 98.6 mW; not a clean-checkout run; 1 h 32 min"
