@@ -687,9 +687,11 @@ following:
 The arcs count from the clock pins. Each clock pin also carries its insertion
 delay to the registers as a minimum and maximum clock tree path. OpenSTA
 takes an ideal clock at the block's registers through them, and a propagated
-clock at the pin. In run views-1 the registers saw ``clk`` 322 to 511 ps
-after its pin at SS, so the chip must feed the block's clock pins ahead of
-the neighbours' registers by about that much, as the port budgets assume.
+clock at the pin. In the slow model that the ``make views`` of run signoff-8
+wrote, ``clk`` reaches the registers 337.0 to 481.1 ps after its pin on a
+rising edge (353.3 to 520.1 ps falling), so the chip must feed the block's
+clock pins ahead of the neighbours' registers by about that much, as the port
+budgets assume.
 
 In the functional mode these pins have no arc: ``test_mode``, ``scan_en``
 and ``mbist_mode`` (constants of the mode), ``hc_last``, ``axi_wstrb``,

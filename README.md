@@ -6,45 +6,48 @@ completion returns, sends it to controller A or B of the drive that owns the LUN
 on the other controller when a path is lost or the command times out. It is one flat block in
 ASAP7 at 850 MHz, with MBIST on every macro and 16 scan chains.
 
-![Final layout of run eco-8 (route-7 with the macro clock trim and threshold-voltage swaps)](runs/final.png)
+![Final layout of run eco-9 (route-8 with the macro clock trim and threshold-voltage swaps)](runs/final.png)
 
-The block is **not signed off**. The figures below come from the last whole sign-off run,
-signoff-7, unless a row names another run. signoff-7 judged the sixth layout pass (place-9,
-cts-9, grt-9, route-7 and the ECO eco-8) with the sources of commit `5ca6ecc`, from
-`make signoff`. Its verdict is SIGNOFF OPEN: 27 checks pass, and the two that
-fail, slack and electrical, stand in `signoff/pending`.
+The sign-off command passes the layout of the seventh pass: the whole sign-off run
+signoff-8 printed **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not
+applicable) on eco-9 (place-9, cts-9, grt-10b, route-8 and the ECO eco-9) with the sources
+of commit `627d030`, from `make signoff`, with `signoff/pending` empty. It was not a
+clean-checkout run: placement and the clock tree came from an earlier build of the same
+stage inputs, and its own scan checks passed only on a second run (below), so the block is
+not released: release 1.0 is still to be made. The figures below come from signoff-8
+and its own checks unless a row names another run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and bist | 1.176 ns | func +11.9 ps, bist +16.4 ps (passes) | signoff-7 |
-| Hold at FF, every mode | 0 ps | -5.0 ps on 7 endpoints, all of them paths from input ports (scan_in, cqa_data, cqb_data); every register-to-register path passes | signoff-7 |
-| Reset removal, shift | 0 ps | +21.0 ps at FF (passes) | signoff-7 |
-| Slew and capacitance | Liberty limits | 59 pins over 320 ps at SS and FF (worst 388 ps SS, 399 ps FF), the loads of two placement repair buffers on the east and west core edges; capacitance passes | signoff-7 |
-| reg_clk insertion against clk | within 30 ps | +18.8 ps at SS, -17.3 ps at FF (passes) | signoff-7 own checks |
-| Macro clock advance | 40 to 60 ps at FF | 47.6 to 55.5 ps (passes) | signoff-7 own checks |
-| Clock skew at the flops | reported | clk 51.3 ps SS, 38.2 ps FF; reg_clk 45.1 ps SS, 12.5 ps FF | signoff-7 own checks |
-| Detailed-route DRC | clean | zero router markers after ten passes | route-7 |
-| Sign-off routing, DRC and LVS | clean | pass | signoff-7 |
-| Utilization | 52% (51.5 to 52.5) | 52.58% (fails) | signoff-7 own checks |
-| Die area | 78,500 to 79,300 um2 | 78,907 um2 (354.672 x 222.48 um) | signoff-7 |
-| SLVT share | at most 32% | 7.65% | signoff-7 own checks |
-| Static IR drop | 3% per rail | 2.17% on VDD, 1.91% on VSS (passes) | signoff-7 |
-| Power at 850 MHz | reported | 98.7 mW with the bench's workload | signoff-7 |
-| Scan shift | every chain at 10 ns, lengths within 5% | 16 chains of 788 or 789 flops pass; one capture through each of the 22 macro bypasses passes | signoff-7 own checks |
-| Control outputs after reset | none unknown | all 19 known (Icarus, four-state, final netlist) | signoff-7 own checks |
-| MBIST, all 22 macros | under 20,000 cycles | 5,124 on RTL and netlist; fault runs flag exactly the planted macros | signoff-7 own checks |
+| Setup at SS, func and bist | 1.176 ns | +1.9 ps in func and bist (passes, by little) | signoff-8 |
+| Hold at FF, every mode | 0 ps | func +3.1 ps, bist +4.1 ps, shift +3.1 ps (passes) | signoff-8 |
+| Reset removal, shift | 0 ps | +24.2 ps at FF (passes) | signoff-8 |
+| Slew and capacitance | Liberty limits | no pin over; worst slew 312 ps of 320 ps at FF, capacitance 17.5 of 23.04 fF | signoff-8 |
+| reg_clk insertion against clk | within 30 ps | +17.3 ps at SS, -16.3 ps at FF (passes) | signoff-8 own checks |
+| Macro clock advance | 40 to 60 ps at FF | 47.8 to 53.9 ps (passes) | signoff-8 own checks |
+| Clock skew at the flops | reported | clk 50.3 ps SS, 39.1 ps FF; reg_clk 45.8 ps SS, 12.5 ps FF | signoff-8 own checks |
+| Detailed-route DRC | clean | zero router markers after nine passes | route-8 |
+| Sign-off routing, DRC and LVS | clean | pass | signoff-8 |
+| Utilization | 52% (51.5 to 52.5) | 52.47% (passes) | signoff-8 own checks |
+| Die area | 78,500 to 79,300 um2 | 78,907 um2 (354.672 x 222.48 um) | signoff-8 |
+| SLVT share | at most 32% | 7.29% | signoff-8 own checks |
+| Static IR drop | 3% per rail | 2.14% on VDD, 1.98% on VSS (passes) | signoff-8 |
+| Power at 850 MHz | reported | 98.6 mW with the bench's workload | signoff-8 |
+| Scan shift | every chain at 10 ns, lengths within 5% | 16 chains of 788 or 789 flops pass; one capture through each of the 22 macro bypasses passes | signoff-8 own checks (run again, see below) |
+| Control outputs after reset | none unknown | all 19 known (Icarus, four-state, final netlist) | signoff-8 own checks |
+| MBIST, all 22 macros | under 20,000 cycles | 5,124 on RTL and netlist; fault runs flag exactly the planted macros | signoff-8 own checks |
 | Sustained rate, latencies | 2.0 cycles per command; completion 6; data mover 2 | 2.000; 5; 2 | bench |
 | Coverage | 90% of lines and branches | 100% and 100% | CI |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | signoff-7 |
-| Gate-level simulation | every bench run | 24 of 24 | signoff-7 |
-| Cells | planned 50,000 | 79,393 after synthesis (LOG_DEPTH 768); 93,590 standard cells after routing | synth-3, signoff-7 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | signoff-8 |
+| Gate-level simulation | every bench run | 24 of 24 | signoff-8 |
+| Cells | planned 50,000 | 79,393 after synthesis (LOG_DEPTH 768); 93,391 standard cells after routing | synth-3, signoff-8 |
 
-The own checks of signoff-7 were run again after the sign-off run on the same layout,
-with the clock gate's simulation model in every flavour (commit `205c9c5`): eco-8 swaps
-macro clock gates to R and SL, and the first scan shift and capture stopped at
-compilation on them.
+The own checks of signoff-8 ran beside the sign-off run. The scan shift and capture
+stopped there because the build folder lacked the scan stage's chain report; they passed
+once the report of the same scan stage run was in place (runs/signoff-8.rst), so
+`make signoff` itself ended with an error that run.
 
 ## Building
 
@@ -63,14 +66,15 @@ Python 3, and rumur for the protocol models. `build/` needs about 10 GB.
 | `make mutant-proofs`, `model` | the equivalence proofs of the four surviving mutants and the protocol models (outside CI) |
 
 `make signoff` routes once and takes that route straight to the ECO, which trims the macro
-clock advance and swaps threshold-voltage flavours for setup and hold, as the sixth pass did.
-`FIRST_ROUTE=route ECO_INPUT=build/pnr/8_2_reroute.odb` gives the older path with a repair on
-the first route's extracted parasitics and a second detailed route of the whole block. From a
-clean checkout the stages of the sixth pass add up to about 3 h 15 min to GDS at 8 threads
-(14 for the detailed route: placement 24 min, clock tree 26, global route 43, detailed route
-73, ECO 15), and the sign-off run with the own checks and views beside it took 2 h 20 min
-(signoff-6), so about 5 h 35 min in all. That sum comes from separate stage runs
-(`build/pnr/stage_times.txt`), not from one clean run.
+clock advance and swaps threshold-voltage flavours for setup and hold, as the sixth and
+seventh passes did. `FIRST_ROUTE=route ECO_INPUT=build/pnr/8_2_reroute.odb` gives the older
+path with a repair on the first route's extracted parasitics and a second detailed route of
+the whole block. From a clean checkout the stages add up to about 2 h 20 min to GDS
+(synthesis 2 min, placement 24, clock tree 26, global route 31, detailed route 41 on 14
+threads, ECO 7, final database and GDS 4), and the sign-off run with the own checks and
+views beside it took 1 h 32 min (signoff-8), so about 3 h 50 min in all. That sum comes
+from separate stage runs of the sixth and seventh passes (`build/pnr/stage_times.txt`), not
+from one clean run.
 
 The specification is *Tickseed-MPF specification*, the ports and registers are in
 *Tickseed-MPF interface*, and the chip team's notes in *Integration notes*. Run records,
@@ -78,24 +82,22 @@ including the history of the passes, are in `runs/` (`runs/runs.csv` lists every
 
 ## Closed and open
 
+Figures of commit `627d030` (signoff-8); records in runs/signoff-8.rst, runs/eco-9.rst and
+runs/grt-10.rst.
+
 Closed: the specification, review and protocol models; the frozen RTL; the testbench (twelve
-runs, full coverage, the mutants bar); the flow from synthesis to GDS; routing, DRC and LVS at
-sign-off (the slot allocator's cluster was cured by a spread placement, runs/place-9.rst and
-runs/route-7.rst); setup in every mode; the macro clock advance and reg_clk's insertion; the
-hand-off views and pin orders; the BIST and scan records.
+runs, full coverage, the mutants bar); the flow from synthesis to GDS; sign-off of the
+seventh pass's layout (SIGNOFF PASS, `signoff/pending` empty): routing, DRC and LVS, setup
+and hold in every mode, slew, IR drop, the macro clock advance and reg_clk's insertion,
+utilization; the hand-off views and pin orders; the BIST and scan records.
 
-Open, each with its figure and cause (signoff-7; the first two are on `signoff/pending`):
+Open:
 
-- Hold at FF on 7 input-port paths, down to -5.0 ps. Their port budgets count from the
-  register nearest the mean clock arrival, which sign-off's session at FF picks about 10 ps
-  earlier in the tree than the flow's sessions do, so the flow repaired them with 5 to 7 ps
-  of margin that sign-off does not see. Their cells are already of the slowest flavour, so
-  they need hold buffers on the input ports before the route (runs/signoff-6.rst).
-- Slew: 59 loads of two placement repair buffers' nets (BUFx10 driving 54 and 63 loads over
-  30 to 40 um) read up to 399 ps once extracted, and already 384 ps on the global route's
-  parasitics. The global-route stage repairs slew before its setup repair and not after it
-  (runs/signoff-7.rst). A buffer cannot be added after the route here, since a new session's
-  detailed route routes the whole block again (runs/eco-8.rst).
-- Utilization 52.58% against the own band of 51.5 to 52.5%: the spread placement's longer
-  wires took cell area from 12,928 to 13,155 um2.
-- Release 1.0, which needs a clean-checkout run with these closed.
+- Release 1.0: one `make signoff` and `make views` from a clean checkout, and
+  `signoff run signoff/tickseed.toml --release`. signoff-8 reused the placement and clock
+  tree of an earlier build, so it is not that run.
+- Thin margins at signoff-8: setup +1.9 ps at SS on one macro write-data path, hold
+  +3.1 ps at FF, worst slew 312 of 320 ps. A change of tool version or of any stage input
+  may tip them.
+- `runs/signoff.csv` still holds signoff-7's figures (the record check passed within its
+  2%); a run with `--record` renews it.
