@@ -69,3 +69,4 @@ grt-10c,cts-9 with the global-route stage of the seventh pass at groute_slew_mar
 route-8,grt-10b with the stages of 3496131 (FIRST_ROUTE=single),detailed route,,,,,,0,,,"zero markers after the ninth pass, 41 minutes on 14 threads (route-7: ten passes, 73 minutes); markers by pass 36,102 6,797 4,840 258 48 15 13 13 0; wire length 1,359,012 um"
 eco-9,route-8 with the ECO of 3496131 (make gds),macro clock trim and threshold-voltage ECO,func,1.9,0.0,3.1,,,52.47,13070.6,"42 macro-tree cells one flavour slower or faster: macro clock advance at FF 43.6-78.2 ps to 47.8-53.9 ps; 31 setup swaps (func -5.7 to +1.9 ps); 7 hold swaps, 6 of them launch registers (hold -0.7 to +3.1 ps); bist +15.7 ps setup, +4.1 ps hold on the flow's timing; SLVT 6.46%; 6 minutes"
 signoff-8,eco-9 (seventh pass) with the sources of 627d030,whole sign-off,func,1.9,,3.1,,0,52.47,13070.6,"SIGNOFF PASS: 30 checks pass (slack, electrical, routing, DRC, LVS, IR 2.14%/1.98%, mutants 26 of 30); setup +1.9 ps SS func and bist, hold +3.1 ps FF, shift removal +24.2 ps, worst slew 312 ps of 320; own checks pass (scan shift and capture run again after a missing chain report in the build folder; utilization 52.47%, macro advance 47.8-53.9 ps, reg_clk +17.3/-16.3 ps); power 98.6 mW; not a clean-checkout run; 1 h 32 min"
+record-8,eco-9 (seventh pass) at 4e3dc37,sign-off figures,,1.9,,3.1,,,,13070.6,"signoff run --only placement,slack,power --record: SIGNOFF PARTIAL, 3 passed; 7 figures written to runs/signoff.csv (cell area, hold and setup slack, power and the outline's); 33 minutes"

@@ -99,5 +99,7 @@ Open:
 - Thin margins at signoff-8: setup +1.9 ps at SS on one macro write-data path, hold
   +3.1 ps at FF, worst slew 312 of 320 ps. A change of tool version or of any stage input
   may tip them.
-- `runs/signoff.csv` still holds signoff-7's figures (the record check passed within its
-  2%); a run with `--record` renews it.
+- `runs/signoff.csv` holds signoff-8's figures, written by `signoff run --only
+  placement,slack,power --record` on the same layout (record-8); the wire length there is
+  still signoff-7's (1.35907e+06 um against 1,359,013 um, which the routing check would
+  renew).
