@@ -71,3 +71,13 @@ grt-10b (taken on)
 The input hold margin cost about 555 hold buffers more than grt-9 (674 against 119),
 about 45 um2; the lower slew margin saved about 850 buffers. The stage took 31 minutes
 (16:52 to 17:23 UTC) at 5 threads beside the two other trials.
+
+Repeat
+------
+
+The stage was run twice more from the same clock-tree database and the stage of commit
+4e3dc37 (the same ``flow/groute.tcl``), at 5 threads and at the Makefile's 8, side by
+side (20:25 to 21:00 UTC). The DEF written from each ``7_grt.odb`` has the same MD5 as the
+DEF of grt-10b (``e7a54bae415a306279649878d102225f``), and the logs differ only in the thread
+count, so the stage's placement and netlist do not depend on those thread counts. The
+``.odb`` files themselves differ in their bytes.
