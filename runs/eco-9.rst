@@ -41,3 +41,12 @@ stages; the global route's report (``7_electrical.rpt``) had no violator.
 
 Stage times (``stage_times.txt``): detailed route 17:35:54 to 18:17:02, extraction 1
 minute, ECO 6 minutes, final database 3 minutes, GDS under a minute.
+
+Repeat of the detailed route
+----------------------------
+
+The detailed route was run again at 14 threads (21:03 to 21:48 UTC, beside a CI run) on
+the global route repeated at 8 threads (runs/grt-10.rst). It gave the same markers by pass
+(36,102 to 0 in nine passes), and the DEF written from its ``8_route.odb`` has the same MD5
+as route-8's (``c0840304e79453f724383907f419fa4a``). The ECO and later stages were not
+repeated.
