@@ -95,7 +95,9 @@ Open:
 
 - Release 1.0: one `make signoff` and `make views` from a clean checkout, and
   `signoff run signoff/tickseed.toml --release`. signoff-8 reused the placement and clock
-  tree of an earlier build, so it is not that run.
+  tree of an earlier build, so it is not that run. The global route and the detailed route
+  of the seventh pass, run again, gave the same DEF (runs/grt-10.rst, runs/eco-9.rst);
+  placement and the clock tree were not repeated.
 - Thin margins at signoff-8: setup +1.9 ps at SS on one macro write-data path, hold
   +3.1 ps at FF, worst slew 312 of 320 ps. A change of tool version or of any stage input
   may tip them.
