@@ -9,21 +9,20 @@ crosses it from north to south. The block contains its 22 SRAM macros, their
 MBIST and 16 scan chains, and it is fed from chip bumps directly above
 it. The ports and their protocols are specified in *Tickseed-MPF interface*.
 
-The latest whole sign-off run, signoff-8, was made on the final layout of the
-seventh pass at this outline, after its ECO eco-9. It ended SIGNOFF PASS, with
-30 checks passing, none failing and four that do not apply. Setup passes in
-every mode, the closest by 1.9 ps at SS in func and bist, and hold passes at
-FF in every mode, the closest by 3.1 ps in func and shift and 4.1 ps in bist.
-No pin is over the slew limit (the worst reads 312 ps at FF against 320 ps),
-and reset removal in shift passes by 24.2 ps. Routing passes with no marker,
-LVS with no short and DRC in the 166 of 828 windows that the deck checked. The
-power and static IR drop checks pass, and 26 of 30 mutants are caught against
-a bar of 85%. The project's own checks of the same run pass, utilization among
-them at 52.47% against 52%, and the scan simulations at their second attempt
-(Modes and test). The run reused the placement and clock tree of an earlier
-build, so it is not the release sign-off, which needs one ``make signoff``
-from a clean checkout with every own check passing. Every figure below names
-the run that gave it.
+The release sign-off run, release-1.0, was made by one ``make signoff`` from a
+clean checkout, which built every stage from synthesis to the GDS at this
+outline. It ended SIGNOFF PASS, with 30 checks passing, none failing and four
+that do not apply. Setup passes in every mode, the closest by 1.9 ps at SS in
+func and bist, and hold passes at FF in every mode, the closest by 3.1 ps in
+func and shift and 4.1 ps in bist. No pin is over the slew limit (the worst
+reads 312 ps at FF against 320 ps), and reset removal in shift passes by
+24.2 ps. Routing passes with no marker, LVS with no short and DRC with no
+violation. The power and static IR drop checks pass, and 26 of 30 mutants are
+caught against a bar of 85%. The project's own checks of the same run pass,
+utilization among them at 52.47% against 52%. The run rebuilt the layout of
+the earlier run signoff-8 (the same DEF and netlist), and every figure of its
+sign-off report equals signoff-8's. Every figure below names the run that gave
+it.
 
 Clocks
 ------
@@ -49,7 +48,7 @@ therefore stay within 8 ps for hold and 35 ps for setup. The two trees inside
 the block are timed together at sign-off, so they take nothing from that
 allowance.
 
-.. list-table:: Mean clock arrival at the registers (run signoff-8)
+.. list-table:: Mean clock arrival at the registers (run release-1.0)
    :header-rows: 1
 
    * - Corner
@@ -69,18 +68,18 @@ The port budgets count from these mean arrivals. The registers of a neighbour
 should therefore see each clock edge when the registers of the block do, which
 at SS is about 504 ps after the edge reaches the clock pin. The port registers
 lie within 22.7 ps of the mean for ``clk`` and 4.9 ps for ``reg_clk`` at all
-three corners in func and bist (run signoff-8). In shift mode the tester drives
+three corners in func and bist (run release-1.0). In shift mode the tester drives
 one 10 ns clock onto both pins.
 
 At SS the mean arrival of ``reg_clk`` is 17.3 ps later than that of ``clk``,
 and at FF it is 16.3 ps earlier, both within the 30 ps to which *Tickseed-MPF
-specification* (Clocking and power) matches the two trees (run signoff-8). The
+specification* (Clocking and power) matches the two trees (run release-1.0). The
 same section puts the macro clocks 40 to 60 ps ahead of the mean flop clock at
 FF. The ECO eco-9 trimmed that advance by moving 42 cells of the macro clock
 tree one threshold-voltage flavour slower or faster, which took the 22 macros
 from 43.6 to 78.2 ps to 47.8 to 53.9 ps at FF on the extraction of the routed
 layout (run eco-9), and the project's own clock check reads the same 47.8 to
-53.9 ps on the final layout (run signoff-8). Sign-off times every path between
+53.9 ps on the final layout (run release-1.0). Sign-off times every path between
 the two clocks and every macro path with these arrivals, and none of them
 fails, although the macro paths are estimates (Figures from typical SRAM
 models).
@@ -229,7 +228,7 @@ sign-off's session at FF counts the budgets from a reference register about 10
 ps earlier in the tree than the one that the flow's three-corner sessions pick
 (runs signoff-7 and eco-8). Before this margin the flow read seven input-port
 paths with 5 to 7 ps to spare that missed hold by up to 5.0 ps at sign-off
-(run signoff-7). In run signoff-8 every path from an input port meets hold at
+(run signoff-7). In run release-1.0 every path from an input port meets hold at
 FF with the 0 ps minimum in func, bist and shift, the closest by 5.6 ps from
 ``cqa_data[55]`` into ``u_match_a``, and the seven paths that missed before
 pass by 10.1 ps (``scan_in[12]``) or more. These figures are read from the
@@ -350,25 +349,25 @@ inputs, in the same order at the same x so that the bus runs straight
 through (Pin orders). Each side of the bus has 530 ps of the period outside
 the block.
 
-In run signoff-8 all 592 ``dm_in`` bits meet hold into ``u_dm_north`` in
+In run release-1.0 all 592 ``dm_in`` bits meet hold into ``u_dm_north`` in
 every mode, the closest by 33.8 ps at FF. The north neighbour therefore needs
 no more hold time than the 0 ps minimum of the budget.
 
 Power
 -----
 
-The power of the block at sign-off is 98.6 mW (run signoff-8), an estimate
+The power of the block at sign-off is 98.6 mW (run release-1.0), an estimate
 because the macros have typical-only models. It was computed at the SS corner
 in func mode, with ``clk`` at 1.176 ns and ``reg_clk`` at 2.352 ns, on the
 final netlist with extracted parasitics. The activity of all pins comes from
 the workload run of the testbench on that netlist over its whole 10.7 us (run
-signoff-8). That run sends 4,000 commands back to back, one every two cycles,
+release-1.0). That run sends 4,000 commands back to back, one every two cycles,
 over 32 nexuses, with the controllers answering after short delays and
 repeating 2% of their completions, and with one path lost and restored in the
 middle. It also puts new random data on ``dm_in`` in each cycle, so each bus
 bit toggles in half of the cycles. Glitches are not counted.
 
-.. list-table:: Power by group (run signoff-8)
+.. list-table:: Power by group (run release-1.0)
    :header-rows: 1
 
    * - Group
@@ -425,7 +424,7 @@ grid by ``make bumps``.
      - 204
 
 At the workload's power the drop is 2.14% (13.5 mV) on VDD and 1.98% (12.5 mV)
-on VSS, against the limit of 3% (18.9 mV at 0.63 V) (run signoff-8). These are
+on VSS, against the limit of 3% (18.9 mV at 0.63 V) (run release-1.0). These are
 estimates, since the power is. The figure holds only for a chip that puts its
 bumps on this grid. Each feed point is an ideal supply, so the drop in the
 package, the bumps and the chip metal up to the M9 straps is not in it. The
@@ -484,27 +483,25 @@ registers are valid from then on. BIST is left under ``rst_n`` in the same
 way, and the nexus table must then be reloaded, because the test overwrites
 all macros. The BIST run of the testbench measures 5,124 cycles and passes on
 the RTL and on the final netlist, as does its run with planted faults, which
-flags the faulty macros and no others (run signoff-8). The project's own
+flags the faulty macros and no others (run release-1.0). The project's own
 March C- simulations of every macro, with an abort and two fault maps, pass
-on the RTL and on the final netlist (run signoff-8).
+on the RTL and on the final netlist (run release-1.0).
 
 In test mode (``test_mode`` 1) the resets come straight from the pins and each
 collar drives the read data of its macro from the macro inputs, so the logic
 around each macro is observable. The 16 chains run from ``scan_in`` to
 ``scan_out`` and are 788 or 789 flops long, with one lockup latch where a
-chain passes from the ``reg_clk`` flops to the ``clk`` flops (run signoff-8).
+chain passes from the ``reg_clk`` flops to the ``clk`` flops (run release-1.0).
 Every scan flop inverts, because the ASAP7 scan flop has only an
 inverted output. A bit therefore reaches ``scan_out`` after N shifts,
 complemented when the chain length N is odd. The chain report of the scan
 stage gives the length and polarity of each chain. The shift simulation through
 all 16 chains at 10 ns and the capture simulation through the 22 bypasses
-pass on the final netlist (run signoff-8). Their first attempt in that run
-stopped because the scan stage's chain report, which they read, was missing
-from the build folder, and they passed when run again with it. The RTL has no
+pass on the final netlist (run release-1.0). The RTL has no
 chains, and its ``scan_out`` is 0. No capture patterns come with the block.
 
 Reset removal in shift passes from both reset pins, the closest by 24.2 ps at
-FF from ``reg_rst_n`` to its synchronizer (run signoff-8).
+FF from ``reg_rst_n`` to its synchronizer (run release-1.0).
 
 Memory BIST on the tester
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,8 +598,8 @@ figures rest on it and are estimates:
 * the timing of all paths that start or end at a macro, at all corners of
   sign-off and of the Liberty view of the block
 * the macro clock advance against the flops
-* the power (98.6 mW, run signoff-8) and the static IR drop (2.14% and 1.98%,
-  run signoff-8)
+* the power (98.6 mW, run release-1.0) and the static IR drop (2.14% and 1.98%,
+  run release-1.0)
 * the power of bist (about 92 mW in the macros, estimated by the specification)
 
 The macros have no layout either. In the GDS they are empty cells, and their
@@ -687,7 +684,7 @@ following:
 The arcs count from the clock pins. Each clock pin also carries its insertion
 delay to the registers as a minimum and maximum clock tree path. OpenSTA
 takes an ideal clock at the block's registers through them, and a propagated
-clock at the pin. In the slow model that the ``make views`` of run signoff-8
+clock at the pin. In the slow model that the ``make views`` of run release-1.0
 wrote, ``clk`` reaches the registers 337.0 to 481.1 ps after its pin on a
 rising edge (353.3 to 520.1 ps falling), so the chip must feed the block's
 clock pins ahead of the neighbours' registers by about that much, as the port

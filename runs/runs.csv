@@ -70,3 +70,5 @@ route-8,grt-10b with the stages of 3496131 (FIRST_ROUTE=single),detailed route,,
 eco-9,route-8 with the ECO of 3496131 (make gds),macro clock trim and threshold-voltage ECO,func,1.9,0.0,3.1,,,52.47,13070.6,"42 macro-tree cells one flavour slower or faster: macro clock advance at FF 43.6-78.2 ps to 47.8-53.9 ps; 31 setup swaps (func -5.7 to +1.9 ps); 7 hold swaps, 6 of them launch registers (hold -0.7 to +3.1 ps); bist +15.7 ps setup, +4.1 ps hold on the flow's timing; SLVT 6.46%; 6 minutes"
 signoff-8,eco-9 (seventh pass) with the sources of 627d030,whole sign-off,func,1.9,,3.1,,0,52.47,13070.6,"SIGNOFF PASS: 30 checks pass (slack, electrical, routing, DRC, LVS, IR 2.14%/1.98%, mutants 26 of 30); setup +1.9 ps SS func and bist, hold +3.1 ps FF, shift removal +24.2 ps, worst slew 312 ps of 320; own checks pass (scan shift and capture run again after a missing chain report in the build folder; utilization 52.47%, macro advance 47.8-53.9 ps, reg_clk +17.3/-16.3 ps); power 98.6 mW; not a clean-checkout run; 1 h 32 min"
 record-8,eco-9 (seventh pass) at 4e3dc37,sign-off figures,,1.9,,3.1,,,,13070.6,"signoff run --only placement,slack,power --record: SIGNOFF PARTIAL, 3 passed; 7 figures written to runs/signoff.csv (cell area, hold and setup slack, power and the outline's); 33 minutes"
+release-1.0,clean checkout of 01c552f,whole flow and sign-off (make signoff; make views),func,1.9,,3.1,,0,52.47,13070.6,"SIGNOFF PASS: 30 checks pass, signoff/pending empty; every own check passes at its first attempt; stages to GDS 2 h 15 min (detailed route 50 min, nine passes, zero markers), sign-off with own checks and views beside 1 h 53 min, 4 h 8 min in all; final DEF and netlist equal eco-9's, GDS differs only in its dates; every sign-off figure equals signoff-8's; make views found every view up to date"
+release-1.0-bars,the layout of release-1.0,sign-off with the release bars (--release),func,1.9,,3.1,,0,52.47,13070.6,"SIGNOFF PASS with release true and no check left out; figures equal release-1.0's except the bench's simulation time; 1 h 58 min at -j 6 beside release-1.0's sign-off run"
