@@ -312,11 +312,13 @@ package tks_bench_pkg;
         int    nexus_pool [$];
         int    max_in_flight = 900;
         int    limit = -1;
+        int    resume_gap = -1;
 
         // state
         host_command directed [$];
         host_command current;
         bit          beat;
+        bit          orphan;
         int          gap;
         bit          valid;
         logic [255:0] data;
@@ -350,12 +352,20 @@ package tks_bench_pkg;
             return c;
         endfunction
 
+        // With resume_gap at 0 or more, a command whose beat 0 was taken keeps its beat 1, which
+        // goes out resume_gap cycles later (or stays valid with 0) as a beat of no command.
         function void abort();
             if (current != null)
                 model.host_abort(current);
-            current = null;
-            beat = 0;
-            valid = 0;
+            if (resume_gap >= 0 && current != null && beat) begin
+                orphan = 1;
+                valid = valid && resume_gap == 0;
+                gap = valid ? 0 : resume_gap;
+            end else begin
+                current = null;
+                beat = 0;
+                valid = 0;
+            end
             foreach (directed[i])
                 model.host_abort(directed[i]);
             directed.delete();
@@ -388,6 +398,10 @@ package tks_bench_pkg;
                         gap = current.beat_gap;
                     else if (percent_beat_gap > 0 && int'($urandom % 100) < percent_beat_gap)
                         gap = int'(random_range(1, beat_gap_max));
+                end else if (orphan) begin
+                    orphan = 0;
+                    current = null;
+                    beat = 0;
                 end else begin
                     model.host_beat1(current);
                     t_accept.push_back(cycle);

@@ -1026,19 +1026,23 @@ module tickseed_tb;
         $display("tickseed_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
         wait_cycles(1);
         case (test_name)
-            "workload":     test_workload();
-            "latency":      test_latency();
-            "mbist":        test_mbist(0);
-            "mbist_fault":  test_mbist(1);
-            "failover":     test_failover();
-            "backpressure": test_backpressure();
-            "race":         test_race();
-            "reset_core":   test_reset_core();
-            "reset_reg":    test_reset_reg();
-            "reset_both":   test_reset_both();
-            "regs":         test_regs();
-            "random":       test_random();
-            default:        fail($sformatf("unknown test %s", test_name));
+            "workload":          test_workload();
+            "latency":           test_latency();
+            "mbist":             test_mbist(0);
+            "mbist_fault":       test_mbist(1);
+            "failover":          test_failover();
+            "backpressure":      test_backpressure();
+            "race":              test_race();
+            "reset_core":        test_reset_core();
+            "reset_reg":         test_reset_reg();
+            "reset_both":        test_reset_both();
+            "regs":              test_regs();
+            "random":            test_random();
+            "queue_contention":  test_queue_contention();
+            "reset_in_command":  test_reset_in_command();
+            "flapping_timeouts": test_flapping_timeouts();
+            "one_side_rate":     test_one_side_rate();
+            default:             fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
     end

@@ -2687,3 +2687,314 @@
                  5 * 24, unseen, model.generation_extra_steps - extra_steps);
         set_config(1, 3000, 200, 3);
     endtask
+
+    // Both writers of one issue queue
+    // Four credits a side, returned slowly, keep the issue queues full most of the time, so that
+    // ingress and the sequencer fight over their last free entries. Each round first sends 300
+    // commands to one nexus at the full rate and takes its drive off the preferred side part way
+    // through, so that the sequencer reissues that side's copies into the other queue while
+    // ingress pushes the rest of the round into it. Then both nexuses take 10,000 commands at
+    // random while their drives lose and regain the preferred side in turn, which crosses the
+    // traffic of the two queues and puts the two writers together far more often.
+    task automatic test_queue_contention();
+        localparam int ROUNDS = 4;
+        localparam int MIXED = 10000;
+        int           shown;
+        int           without_copy;
+        int           late;
+        serial_list_t all;
+        for (int side = 0; side < 2; side++)
+            ctrl[side].buffer = 4;
+        start_bench();
+        nexus_write(0, $urandom, nexus_fields(6, 0, 0, 0, 1));
+        nexus_write(1, $urandom, nexus_fields(7, 0, 0, 1, 1));
+        traffic_defaults();
+        for (int side = 0; side < 2; side++) begin
+            ctrl[side].credit_delay_min = 1;
+            ctrl[side].credit_delay_max = 8;
+            ctrl[side].cpl_delay_min = 400;
+            ctrl[side].cpl_delay_max = 1500;
+        end
+        set_config(0, 16'hF000, 16'hF000, 3);
+
+        // one nexus a round, the previous round's drive back when this one's is lost
+        for (int round = 0; round < ROUNDS; round++) begin
+            serial_list_t list;
+            int           n;
+            int           start;
+            n = round % 2;
+            start = cycle;
+            list = send(n, 300);
+            wait_cycles(200 + int'($urandom % 400));
+            path_drive(1 - n, 7 - n, 1);
+            path_drive(n, 6 + n, 0);
+            while (host.busy())
+                @(posedge clk);
+            $display("queue contention round %0d: 300 commands taken in %0d cycles, %0d reissues seen so far",
+                round, cycle - start, model.reissues_seen);
+            foreach (list[i])
+                all.push_back(list[i]);
+        end
+        wait_cycles(1500);
+        path_drive(0, 6, 1);
+        path_drive(1, 7, 1);
+
+        // both nexuses, with A of drive 6 lost, B of drive 7 lost, A back and B back in turn
+        host.nexus_pool.delete();
+        host.nexus_pool.push_back(0);
+        host.nexus_pool.push_back(1);
+        host.limit = host.sent + MIXED;
+        host.run = 1;
+        while (host.sent < host.limit) begin
+            wait_cycles(200 + int'($urandom % 400));
+            if (path_value[6] && path_value[31])
+                path_drive(0, 6, 0);
+            else if (path_value[31])
+                path_drive(1, 7, 0);
+            else if (!path_value[6])
+                path_drive(0, 6, 1);
+            else
+                path_drive(1, 7, 1);
+        end
+        host.run = 0;
+        path_drive(0, 6, 1);
+        path_drive(1, 7, 1);
+        for (int i = all.size() > 0 ? all[all.size() - 1] + 1 : 0; i < model.commands.size(); i++)
+            if (model.commands[i].accepted && !model.commands[i].lost)
+                all.push_back(i);
+
+        // every command has left and its last copy has completed, 1,500 cycles at most after it left
+        wait_cycles(4500);
+        shown = 0;
+        without_copy = 0;
+        late = 0;
+        foreach (all[i]) begin
+            host_command c;
+            c = model.commands[all[i]];
+            if (c.done)
+                continue;
+            late++;
+            if (c.copies == 0)
+                without_copy++;
+            if (shown < 6) begin
+                shown++;
+                if (c.copies == 0)
+                    fail($sformatf("queue contention: command %0d taken at cycle %0d never left on either side", c.serial, c.t_beat1));
+                else
+                    fail($sformatf("queue contention: command %0d has no status, its copy {%0d, %0d} left on side %0d at cycle %0d",
+                        c.serial, c.gen_last, c.slot, c.side_last, c.t_last_copy));
+            end
+        end
+        if (late > 0)
+            fail($sformatf("queue contention: %0d of %0d commands without status 4,500 cycles after the last was taken, %0d of them never sent",
+                late, all.size(), without_copy));
+        if (model.reissues_seen < 150)
+            fail($sformatf("queue contention: only %0d reissues seen", model.reissues_seen));
+        if (errors == 0)
+            end_checks("queue contention");
+    endtask
+
+    // A core reset between the beats of one command
+    // The host keeps the cut command's beat 1 and presents it after the reset, as a valid/ready
+    // source does. That beat belongs to no command, and every command after it must leave whole.
+    // Each case puts beat 0 at a different place around the fall of rst_n.
+    task automatic reset_split_command(string what, int beat0_edge, int beat_gap, int resume_gap);
+        serial_list_t list;
+        host_command  cut;
+        int           whole;
+        wait_quiet(20000, {what, " start"});
+        host.resume_gap = resume_gap;
+        @(negedge clk);
+        if (beat0_edge < 0) begin
+            cut = host.push(0);
+            cut.beat_gap = beat_gap;
+            while (cut.t_beat0 == NEVER)
+                @(posedge clk);
+            @(negedge clk);
+            core_low_edges = 8;
+        end else begin
+            core_low_edges = 8;
+            if (beat0_edge == 2)
+                @(negedge clk);
+            cut = host.push(0);
+            cut.beat_gap = beat_gap;
+        end
+        @(posedge clk);
+        while (core_low_edges > 0)
+            @(posedge clk);
+        if (beat0_edge >= 0 && cut.t_beat0 - core_fall != beat0_edge)
+            fail($sformatf("%s: beat 0 taken %0d edges after the rst_n fall, %0d intended", what, cut.t_beat0 - core_fall, beat0_edge));
+        if (beat0_edge == 1 && beat_gap == 0 && cut.t_beat1 - core_fall != 2)
+            fail($sformatf("%s: beat 1 taken %0d edges after the rst_n fall, 2 intended", what, cut.t_beat1 - core_fall));
+        while (host.busy())
+            @(posedge clk);
+        host.resume_gap = -1;
+        set_config(0, 16'hF000, 200, 3);
+
+        list = send(0, 4);
+        for (int i = 0; i < 12; i++)
+            list.push_back(send(1 + i % 7, 1)[0]);
+        wait_done(list, 4000, what);
+        whole = 0;
+        foreach (list[i]) begin
+            host_command c;
+            c = model.commands[list[i]];
+            if (c.done && !c.error_status && c.copies == 1 && c.first_beat1 == c.sqe[511:256])
+                whole++;
+        end
+        if (whole != list.size()) begin
+            fail($sformatf("%s: %0d of the %0d commands after the reset left whole with their status", what, whole, list.size()));
+            return;
+        end
+        wait_quiet(4000, what);
+        check_drops(what);
+    endtask
+
+    task automatic test_reset_in_command();
+        start_bench();
+        nexus_default(8);
+        traffic_defaults();
+        set_config(0, 16'hF000, 200, 3);
+
+        // A misframed block stays so until the next reset, so the run stops at the first case
+        // that fails.
+        reset_split_command("beat 1 held back until after the reset", -1, 40, 12);
+        if (errors == 0)
+            reset_split_command("beat 1 valid through the reset", -1, 40, 0);
+        if (errors == 0)
+            reset_split_command("beat 0 at the 1st edge, beat 1 after the reset", 1, 40, 12);
+        if (errors == 0)
+            reset_split_command("beat 0 at the 2nd edge, beat 1 right behind it", 2, 0, 0);
+        if (errors == 0)
+            reset_split_command("both beats at the 1st and 2nd edges", 1, 0, 0);
+        if (errors == 0)
+            end_checks("reset in a command");
+    endtask
+
+    // Path changes on a drive that no command uses
+    // 300 commands wait at their first side, and path A of drive 23, which no nexus entry names,
+    // toggles every 150 cycles, far faster than a scan of 300 busy slots. Each command must still
+    // time out and be reissued on its other side within the window of TIMEOUT. Then 100 new
+    // commands stay LIVE on A while the old slots drain, and every one of those must be freed
+    // within the window of DRAIN, including the slots of half 1 that the scan reaches last.
+    task automatic test_flapping_timeouts();
+        localparam int TIMEOUT_CYCLES = 600;
+        localparam int DRAIN_CYCLES = 600;
+        localparam int PERIOD = 150;
+        localparam int WINDOW = 8 * LOG_DEPTH;
+        // A reissue is seen when its copy leaves, which can be behind a full queue of eight.
+        localparam int LEAVE_CYCLES = 32;
+        serial_list_t list;
+        serial_list_t live;
+        int           late;
+        int           deadline;
+        int           t_drain;
+        logic [31:0]  value;
+
+        start_bench();
+        nexus_default(8);
+        traffic_defaults();
+        set_config(0, TIMEOUT_CYCLES, 16'hF000, 3);
+        for (int i = 0; i < 300; i++) begin
+            serial_list_t one;
+            one = send(i % 8, 1);
+            ctrl[i % 2].policy[one[0]] = POLICY_HOLD;
+            ctrl[i % 2].policy_copies[one[0]] = 1;
+            list.push_back(one[0]);
+        end
+        for (int side = 0; side < 2; side++) begin
+            serial_list_t own;
+            foreach (list[i])
+                if (i % 2 == side)
+                    own.push_back(list[i]);
+            wait_all_received(own, side, 4000, "flapping timeouts");
+        end
+        deadline = 0;
+        foreach (list[i])
+            deadline = max2(deadline, model.commands[list[i]].t_beat1 + TIMEOUT_CYCLES + WINDOW + LEAVE_CYCLES);
+
+        // TIMEOUT while the paths change
+        while (int'(cycle) < deadline) begin
+            path_drive(0, 23, !path_value[23]);
+            wait_cycles(PERIOD);
+        end
+        late = 0;
+        foreach (list[i]) begin
+            host_command c;
+            c = model.commands[list[i]];
+            if (c.t_copies.size() < 2 || c.t_copies[1] - c.t_beat1 > TIMEOUT_CYCLES + WINDOW + LEAVE_CYCLES) begin
+                late++;
+                if (late <= 4)
+                    fail($sformatf("flapping timeouts: command %0d on slot %0d taken at cycle %0d %s", c.serial, c.slot, c.t_beat1,
+                        c.t_copies.size() < 2 ? "was not reissued" : $sformatf("was reissued after %0d cycles", c.t_copies[1] - c.t_beat1)));
+            end
+        end
+        if (late > 0)
+            fail($sformatf("flapping timeouts: %0d of %0d commands not reissued within %0d cycles of TIMEOUT and %0d of scan",
+                late, list.size(), TIMEOUT_CYCLES, WINDOW + LEAVE_CYCLES));
+        wait_done(list, 4000, "flapping timeouts, reissued copies");
+
+        // DRAIN while the paths change, with LIVE slots ahead of half 1 in the scan
+        reg_write(REG_TIMEOUT, 16'hF000);
+        live = send(0, 100);
+        set_policy(0, live, POLICY_HOLD);
+        wait_all_received(live, 0, 2000, "flapping timeouts, LIVE on A");
+        reg_write(REG_DRAIN, DRAIN_CYCLES);
+        t_drain = cycle;
+        while (int'(cycle) < t_drain + (DRAIN_CYCLES + 1) + WINDOW + 64) begin
+            path_drive(0, 23, !path_value[23]);
+            wait_cycles(PERIOD);
+        end
+        reg_read(REG_BUSY_COUNT, value);
+        if (value != live.size())
+            fail($sformatf("flapping timeouts: BUSY_COUNT %0d with %0d commands LIVE, %0d cycles after DRAIN was set to %0d",
+                value, live.size(), cycle - t_drain, DRAIN_CYCLES));
+
+        path_drive(0, 23, 1);
+        ctrl[0].release_held();
+        ctrl[1].release_held();
+        end_checks("flapping timeouts");
+    endtask
+
+    // All commands on one side
+    // 2,400 commands at the full rate to 32 nexus entries that all prefer one side. Credits come
+    // back from a buffer of 512, and every copy completes 20 to 80 cycles after it left. The
+    // middle 2,200 commands must be taken at one every two cycles, first with A and then with B.
+    task automatic test_one_side_rate();
+        for (int side = 0; side < 2; side++)
+            ctrl[side].buffer = 512;
+        start_bench();
+        traffic_defaults();
+        for (int side = 0; side < 2; side++) begin
+            ctrl[side].credit_delay_min = 1;
+            ctrl[side].credit_delay_max = 6;
+            ctrl[side].cpl_delay_min = 20;
+            ctrl[side].cpl_delay_max = 80;
+        end
+        set_config(3, 2000, 300, 3);
+
+        for (int side = 0; side < 2; side++) begin
+            int    first;
+            real   rate;
+            string name;
+            name = side ? "B" : "A";
+            for (int n = 0; n < 32; n++)
+                nexus_write(n, $urandom, nexus_fields(n % 24, 0, 0, side, 1));
+            hc_stall_cycles = 0;
+            hc_watch = 1;
+            first = host.t_accept.size();
+            host.limit = host.sent + 2400;
+            host.run = 1;
+            while (host.sent < host.limit)
+                @(posedge clk);
+            hc_watch = 0;
+            host.run = 0;
+            rate = real'(host.t_accept[first + 2300] - host.t_accept[first + 100]) / 2200.0;
+            print_figure({"cycles_per_command_side_", side ? "b" : "a"}, rate);
+            $display("all on %s: hc_ready low in %0d cycles with a beat waiting", name, hc_stall_cycles);
+            if (rate > 2.0)
+                fail($sformatf("all on %s: %0.3f cycles per command over the middle 2,200 commands, 2.000 specified", name, rate));
+            wait_quiet(20000, {"all on ", name});
+        end
+        end_checks("one side");
+    endtask
