@@ -22,6 +22,14 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# design.json's bench holds the twelve runs that sign-off allows, so further runs of the same
+# testbench stand here.
+[[extra_bench]]
+top = "tickseed_tb"
+files = ["tb/tks_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=queue_contention", "+test=reset_in_command", "+test=flapping_timeouts", "+test=one_side_rate"]
+
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
