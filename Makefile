@@ -421,10 +421,58 @@ bench-cases:
 	@echo "bench_all_collars: check failed as it must"
 	@grep -E '^ERROR|^BENCH' $(BENCH_CASES)/all_collars.log | head -4
 
+# Runs that release 1.0 fails
+# Each run of the extra bench in signoff/tickseed.toml must pass on rtl/ and fail on the RTL of
+# release 1.0 (commit 01c552f) with the ERROR line of its own check, which shows that it catches
+# what it was written for. Both builds run side by side with two threads each.
+FAULT_TESTS := build/fault_tests
+FAULT_RELEASE := 01c552f
+FAULT_RUNS := queue_contention reset_in_command flapping_timeouts one_side_rate
+fault_error_queue_contention := queue contention: command .* (never left on either side|has no status)|sent twice as
+fault_error_reset_in_command := of the 16 commands after the reset left whole
+fault_error_flapping_timeouts := flapping timeouts: [0-9]+ of 300 commands not reissued within
+fault_error_one_side_rate := cycles per command over the middle 2,200 commands
+.PHONY: fault-tests
+
+fault-tests:
+	@rm -rf $(FAULT_TESTS)
+	@mkdir -p $(FAULT_TESTS)/release_rtl
+	@files=$$(git ls-tree --name-only $(FAULT_RELEASE) rtl/) && test -n "$$files" \
+	  || { echo "fault-tests: no RTL at $(FAULT_RELEASE)"; exit 1; }; \
+	  for file in $$files; do \
+	    git show $(FAULT_RELEASE):$$file > $(FAULT_TESTS)/release_rtl/$$(basename $$file) || exit 1; \
+	  done
+	@RUN="$(foreach run,$(FAULT_RUNS),+test=$(run);)" THREADS=2 WORK=$(FAULT_TESTS)/current \
+	  scripts/sim/top_bench.sh > $(FAULT_TESTS)/current.log 2>&1 & current=$$!; \
+	  RUN="$(foreach run,$(FAULT_RUNS),+test=$(run);)" THREADS=2 RTL_COPY=$(FAULT_TESTS)/release_rtl \
+	  WORK=$(FAULT_TESTS)/release scripts/sim/top_bench.sh > $(FAULT_TESTS)/release.log 2>&1; \
+	  wait $$current; true
+	@status=0; \
+	$(foreach run,$(FAULT_RUNS), \
+	  if test "$$(tail -n 1 $(FAULT_TESTS)/current/$(run).result.log 2>/dev/null)" = "BENCH PASS"; then \
+	    echo "$(run): passes on rtl/"; \
+	  else \
+	    echo "$(run): FAIL on rtl/ (log $(FAULT_TESTS)/current/$(run).log)"; \
+	    grep -E '^ERROR|^BENCH' $(FAULT_TESTS)/current/$(run).result.log 2>/dev/null | head -4; \
+	    grep -E '^FAIL top bench: .*(/$(run)\.log|build\.log|not found|cannot|no simulator|replaces no)' $(FAULT_TESTS)/current.log; \
+	    status=1; \
+	  fi; \
+	  if grep -q '^BENCH FAIL $(run):' $(FAULT_TESTS)/release/$(run).result.log 2>/dev/null \
+	      && grep -Eq '^ERROR .*($(fault_error_$(run)))' $(FAULT_TESTS)/release/$(run).result.log; then \
+	    echo "$(run): fails on release 1.0 as it must"; \
+	    grep -E '^ERROR .*($(fault_error_$(run)))' $(FAULT_TESTS)/release/$(run).result.log | head -3; \
+	  else \
+	    echo "$(run): did not fail on release 1.0 with its own ERROR line (log $(FAULT_TESTS)/release/$(run).log)"; \
+	    grep -E '^ERROR|^BENCH' $(FAULT_TESTS)/release/$(run).result.log 2>/dev/null | head -4; \
+	    grep -E '^FAIL top bench: .*(build\.log|not found|cannot|no simulator|replaces no)' $(FAULT_TESTS)/release.log; \
+	    status=1; \
+	  fi;) \
+	exit $$status
+
 # Continuous integration: sign-off of the sources, the flow through placement and the checks on it
 # .ci/run gives make three jobs, so that the function sign-off (4 threads) runs beside
 # synthesis and placement (4 threads) and the benches.
-ci: function early check-floorplan check-floorplan-cases check-flow-cases collar-unit collar-unit-cases bench-cases
+ci: function early check-floorplan check-floorplan-cases check-flow-cases collar-unit collar-unit-cases bench-cases fault-tests
 
 include scripts/metal_eco.mk
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# One run of the top-level testbench with Verilator, on the RTL or on a copy of some of its files
+# Runs of the top-level testbench with Verilator, on the RTL or on a copy of some of its files
 
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
@@ -63,14 +63,37 @@ timeout --kill-after=30 900 make -s -C "$work/obj" -f Vtop.mk -j "$threads" OPT_
   || { tail -20 "$work/build.log"; fail "compilation failed (log $work/build.log)"; }
 [[ -x $work/obj/top_bench ]] || fail "no simulator in $work/obj"
 
-# Run
+# Runs
+# RUN may hold several runs separated by semicolons, which share the build. Each run has its
+# logs under the name of its test, and every run is simulated even when one before it failed.
 # The limit is far above the run time, so that a hung simulation fails.
-read -r -a plusargs <<< "$run"
-timeout --kill-after=30 300 "$work/obj/top_bench" +verilator+seed+1 "${plusargs[@]}" +period_ns=1.176 \
-  > "$work/simulation.log" 2>&1
-status=$?
-grep -v '^- ' "$work/simulation.log" > "$work/result.log"
-cat "$work/result.log"
-[[ $status -eq 0 ]] || fail "simulation exited with status $status (log $work/simulation.log)"
-[[ $(tail -n 1 "$work/result.log") == "BENCH PASS" ]] || fail "no BENCH PASS at the end of $work/simulation.log"
-echo "PASS top bench $run"
+IFS=';' read -r -a runs <<< "$run"
+failed=0
+simulated=0
+for one in "${runs[@]}"; do
+  read -r -a plusargs <<< "$one"
+  [[ ${#plusargs[@]} -gt 0 ]] || continue
+  name=run
+  for arg in "${plusargs[@]}"; do
+    [[ $arg == +test=* ]] && name=${arg#+test=}
+  done
+  log=$work/$name.log
+  simulated=$((simulated + 1))
+  result=$work/$name.result.log
+  timeout --kill-after=30 300 "$work/obj/top_bench" +verilator+seed+1 "${plusargs[@]}" +period_ns=1.176 \
+    > "$log" 2>&1
+  status=$?
+  grep -v '^- ' "$log" > "$result"
+  cat "$result"
+  if [[ $status -ne 0 ]]; then
+    echo "FAIL top bench: simulation exited with status $status (log $log)"
+    failed=1
+  elif [[ $(tail -n 1 "$result") != "BENCH PASS" ]]; then
+    echo "FAIL top bench: no BENCH PASS at the end of $log"
+    failed=1
+  else
+    echo "PASS top bench ${plusargs[*]}"
+  fi
+done
+[[ $simulated -gt 0 ]] || fail "no run in RUN"
+exit $failed
