@@ -346,8 +346,7 @@ response.
        1 B), [14] valid
 
 Bits not listed read 0 and ignore writes. A written value is in effect when
-the write response is given. A write that changes the path enables in CONTROL
-restarts the failover scan.
+the write response is given.
 
 The nexus window covers 0x1000 to 0x1FFF. Address bits 11:3 give the entry
 index i and bit 2 selects HI. A write of NEXUS[i].LO goes to a staging
@@ -396,7 +395,9 @@ Host commands
 
 A command is two beats on the valid/ready stream: beat 0 with ``hc_last`` 0,
 ``hc_nexus`` and ``hc_tag``, then beat 1 with ``hc_last`` 1. The beats may be
-apart by any number of cycles. SQE byte k is in beat k / 32, bits
+apart by any number of cycles. A beat whose ``hc_last`` does not match its
+place is taken and dropped, so the second beat of a command cut by a core
+reset is dropped and the next command is framed correctly. SQE byte k is in beat k / 32, bits
 8(k mod 32) + 7 down to 8(k mod 32). The block keeps the beats as they are
 and rewrites two fields on the way out. Tags are not checked and need not be
 unique.
@@ -563,11 +564,11 @@ completions. Statuses from different sources are merged in a free order.
 Path status and data mover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``path_up`` is a level sampled every cycle. A change restarts the failover
-scan, and slots are moved within two scan periods (8 x LOG_DEPTH cycles),
-provided the status path and the target queue have room. A change that lasts
-less than a scan may be missed by slots that the scan does not reach while it
-lasts.
+``path_up`` is a level sampled every cycle. Slots are moved within two scan
+periods (8 x LOG_DEPTH cycles) of a change, provided the status path and the
+target queue have room. A change that lasts less than a scan may be missed by
+slots that the scan does not reach while it lasts. Changes do not delay the
+scan, however often they come.
 
 ``dm_out`` in cycle t equals ``dm_in`` in cycle t - 2 in func and bist modes
 and through either reset. The bus is not reset, and ``dm_out`` is unknown for
@@ -766,9 +767,8 @@ outcome listed.
        after the write response uses the new entry. Commands already queued
        keep their drive and NSID
    * - AXI write of CONTROL during traffic
-     - Takes effect at the write response, and a change of the path enables
-       restarts the scan. Slots already queued on a side that is disabled are
-       moved or held by the scan
+     - Takes effect at the write response. Slots already queued on a side
+       that is disabled are moved or held by the scan
    * - Credits exhausted on one side
      - That side sends nothing, and the other side goes on. Its queue fills
        with 8 commands, and then the allocation of a new command for that side

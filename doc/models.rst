@@ -270,9 +270,11 @@ These are the points that the specification and the RTL must reflect.
    the allocator offered a slot whose busy bit was just being set (counterexample 7). The
    candidate is computed from the busy bitmap and the reserved list as registered at the start of
    the cycle, and never names the slot taken in the same cycle.
-5. **The sequencer needs two free queue entries.** Ingress and the sequencer reserve from the
+5. **The sequencer needs three free queue entries.** Ingress and the sequencer reserve from the
    count registered at the start of the cycle, so both can take the last entry in one cycle
-   (counterexample 6). Requiring two for the sequencer is what makes q_space_seq two.
+   (counterexample 6). The model checks and reserves in the sequencer's stage D and keeps one
+   ingress command in flight, so a margin of two passes in it. The RTL checks in stage D and
+   reserves in stage E, and ingress can reserve in both cycles, which makes q_space_seq three.
 6. **The status FIFO must hold at least one entry per token holder.** With two entries and three
    prefetching requesters, both matchers can keep a token while no completion arrives, and the
    sequencer never gets one, so a HELD slot is never released or timed out (a liveness

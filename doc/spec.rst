@@ -788,8 +788,8 @@ on the busy ones. It looks at a group of 32 slots per cycle while it finds no
 busy slot, and finds one busy slot every 2 cycles. Its operations start at
 least four cycles apart and only in odd cycles, so a scan over 768 busy slots
 takes 4 x 768 = 3,072 cycles plus arbitration waits. A change of ``path_up``
-(as registered at the port) or of the path enables restarts the scan at slot
-0 two cycles later.
+or of the path enables does not restart the scan, so a link that keeps
+changing cannot keep the scan from the slots beyond its reach.
 
 For a busy slot with word w and nexus entry e (read in stage N),
 timeout means (now - w.timestamp) >= TIMEOUT in 16-bit arithmetic, the limit
@@ -860,8 +860,7 @@ time can wrap before the scan sees it. At PRESCALE 0 one tick is one cycle,
 and 0xF000 leaves 4,096 ticks for a scan of 3,072 cycles and its waits.
 Values up to 0xF000 are therefore safe at any prescale. A command still owed
 is acted on within one scan after its timeout, and the interface gives a
-second scan of margin for arbitration waits and a restart (8 x LOG_DEPTH
-cycles in all).
+second scan of margin for arbitration waits (8 x LOG_DEPTH cycles in all).
 
 Credits and link reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -931,9 +930,11 @@ case of bench run test=race.
    candidate is computed from the busy bitmap and the reserved list as
    registered at the start of the cycle and never names the slot taken in
    that cycle.
-5. The sequencer needs two free queue entries. Ingress and the sequencer both
-   reserve from the count registered at the start of the cycle, so if each
-   needed only one free entry, both could take the last one in one cycle.
+5. The sequencer needs three free queue entries. It checks the count in
+   stage D and reserves in stage E, and ingress can reserve in both of those
+   cycles, because grants to the allocation queue come in consecutive cycles.
+   With a margin of two, the two writers could take the last entry between
+   them and push into a full queue.
 6. The status FIFO must have room for every token that can sit with an idle
    holder. With two entries and three holders, both matchers could keep a
    token while no completion came, and the sequencer never got one, so a

@@ -1,6 +1,5 @@
 // Failover sequencer. A scan walks the busy slots of both halves without end, skipping free slots
-// a group of 32 at a time, and starts again from slot 0 when the path status or the path enables
-// change. Each slot found is read through the metadata pipeline, its nexus entry is read in
+// a group of 32 at a time. Each slot found is read through the metadata pipeline, its nexus entry is read in
 // stage N, and stage D decides reissue, hold, release, drain end or error status from the word,
 // the entry, the path status and the timestamps. The decision is registered and handed to the
 // bank pipeline in stage E, and queue push, cancel and status go out in stage W.
@@ -79,24 +78,11 @@ module tks_failover #(
         return group + 5'd1;
     endfunction
 
-    // path status register and scan restart
-    logic [47:0] path_prev;
-    logic [1:0]  enable_prev;
-    logic        restart;
-
+    // path status register
+    // A path change does not restart the scan. Changes faster than a pass would otherwise keep
+    // the slots beyond the restart's reach from ever being visited.
     always_ff @(posedge clk) begin
         path_q <= path_up;
-        path_prev <= path_q;
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            enable_prev <= 2'b00;
-            restart <= 1'b0;
-        end else begin
-            enable_prev <= cfg_path_enable;
-            restart <= path_q != path_prev || cfg_path_enable != enable_prev;
-        end
     end
 
     // scan: capture a group, then pick its first busy slot at or after the pointer
@@ -148,7 +134,7 @@ module tks_failover #(
     end
 
     always_ff @(posedge clk) begin
-        if (reset || restart) begin
+        if (reset) begin
             scan_group <= 5'd0;
             scan_select <= 32'd1;
             scan_bit <= 5'd0;
@@ -447,8 +433,8 @@ module tks_failover #(
         end
     end
 
-    // The queue space was seen in stage D with a margin of two entries, so the reservation one
-    // cycle later still finds room after any ingress reservation in between.
+    // The queue space was seen in stage D with a margin of three entries. Ingress can reserve in
+    // that cycle and again in this one, and the reservation here still finds room.
     assign q_reserve = e_reserve;
 
     // stage W: queue push, cancel and status

@@ -17,10 +17,7 @@ module tks_ingress (
     input  logic            hc_valid,
     output logic            hc_ready,
     input  logic [255:0]    hc_data,
-    // Every command is exactly two beats, so the beat position is counted and hc_last is not read.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic            hc_last,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [8:0]      hc_nexus,
     input  logic [15:0]     hc_tag,
 
@@ -72,6 +69,7 @@ module tks_ingress (
     logic [7:0]        occupied;
     logic [2:0]        write_ptr;
     logic              accept;
+    logic              keep;
 
     // per command state
     logic [3:0]        need_lookup;
@@ -156,7 +154,11 @@ module tks_ingress (
     logic [4:0][4:0]   op_drive;
 
     // beat capture
+    // A beat whose hc_last does not match its position is taken and dropped. After a core reset
+    // inside a command, the second beat would otherwise start a new command and shift every
+    // later one by a beat. Its data may still land in the free beat register, which nothing reads.
     assign accept = hc_valid && hc_ready;
+    assign keep   = accept && (hc_last == write_ptr[0]);
 
     always_ff @(posedge clk) begin
         if (accept) begin
@@ -173,14 +175,14 @@ module tks_ingress (
     // so the write scheduled for the next cycle counts as free space.
     assign next_write       = take || (dw_valid && !dw_pair);
     assign next_write_index = take ? {store_ptr, 1'b0} : {dw_entry, 1'b1};
-    assign write_ptr_next   = write_ptr + 3'(accept);
+    assign write_ptr_next   = write_ptr + 3'(keep);
 
     always_comb begin
         occupied_next = occupied;
         if (dw_valid) begin
             occupied_next[{dw_entry, dw_pair}] = 1'b0;
         end
-        if (accept) begin
+        if (keep) begin
             occupied_next[write_ptr] = 1'b1;
         end
     end
@@ -230,7 +232,7 @@ module tks_ingress (
             lookup_ptr  <= '0;
             lookup_q    <= 1'b0;
         end else begin
-            if (accept && write_ptr[0]) begin
+            if (keep && write_ptr[0]) begin
                 need_lookup[write_ptr[2:1]] <= 1'b1;
             end
             if (lookup_go) begin

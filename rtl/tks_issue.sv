@@ -167,7 +167,7 @@ module tks_issue (
         end
 
         assign q_space_ing[x] = (avail != 4'd0);
-        assign q_space_seq[x] = (avail >= 4'd2);
+        assign q_space_seq[x] = (avail >= 4'd3);
 
         // credits and link reset
         // The pulse is registered at the port to keep the counter off the east-edge budget, and

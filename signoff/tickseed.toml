@@ -64,11 +64,6 @@ names = ["axi_wstrb", "axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1
 reason = "every register access is a whole 32-bit word, and protection is not checked"
 
 # Every command is exactly two beats, so ingress counts the beats.
-[[allow]]
-what = "unread_input"
-names = ["hc_last"]
-reason = "the beat position is counted, and hc_last is redundant with it"
-
 # Both resets assert asynchronously and release through their synchronizers. In shift
 # mode the resets bypass the synchronizers, and only the chains are searched there.
 [[crossing]]

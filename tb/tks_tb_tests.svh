@@ -665,9 +665,9 @@
         end_checks("failover");
     endtask
 
-    // A change of path_up restarts the scan at slot 0, and the scan looks at one group of 32 slots
-    // per cycle. With a change in every cycle it never gets past the first group, so commands on
-    // later slots must not time out while it lasts, however long they wait.
+    // A change of path_up does not hold the sequencer's scan back. With a change in every cycle on
+    // a path that no command uses, every command must still time out and move to B within the
+    // window of the Registers section, slots beyond the first group of 32 included.
     task automatic failover_path_flapping();
         serial_list_t list;
         int           timeout_cycles;
@@ -681,23 +681,22 @@
         // path B of drive 23 toggles, which no command in flight uses
         path_flap[47] = 1'b1;
         model.set_path(path_value ^ path_flap);
-        wait_cycles(4 * timeout_cycles);
+        wait_cycles(timeout_cycles * model.tick_cycles() + model.scan_pass_cycles());
         checked = 0;
         foreach (list[i]) begin
             host_command c;
             c = model.commands[list[i]];
-            if (c.slot < 32)
-                continue;
-            checked++;
-            if (c.done || c.copies != 1)
-                fail($sformatf("path flapping: command %0d on slot %0d acted on while the scan restarts every cycle", c.serial, c.slot));
+            if (c.slot >= 32)
+                checked++;
+            if (!c.done && c.copies < 2)
+                fail($sformatf("path flapping: command %0d on slot %0d not acted on while a path changes every cycle", c.serial, c.slot));
         end
         if (checked < 8)
             fail($sformatf("path flapping: only %0d commands outside the first group", checked));
         path_flap = '0;
         model.set_path(path_value);
 
-        // once the paths are steady the scan moves them to B
+        // the moved copies complete on B
         wait_done(list, 3 * model.scan_pass_cycles(), "after path flapping");
         expect_outcome(list, 1, 1, -1, "after path flapping");
         ctrl[0].release_held();

@@ -233,7 +233,7 @@ dict for {name direction} $signal_pins {
 # the same pins as unread inputs and constant outputs).
 set untimed_allowed {
   test_mode scan_en mbist_mode
-  hc_last axi_wstrb* axi_awprot* axi_arprot* {axi_awaddr[0]} {axi_awaddr[1]} {axi_araddr[0]} {axi_araddr[1]}
+  axi_wstrb* axi_awprot* axi_arprot* {axi_awaddr[0]} {axi_awaddr[1]} {axi_araddr[0]} {axi_araddr[1]}
   {axi_bresp[0]} {axi_rresp[0]}
 }
 
