@@ -2,8 +2,8 @@
 
 # Shift runs with the reset and macro bypass on.
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so its paths to the scan flops and the clock gates' test enables are
+# timed here against the shift clock. Between shifts the tester holds it low for capture.
 # BIST is off while the chains shift.
 set_case_analysis 0 [get_ports mbist_mode]
 

@@ -200,10 +200,16 @@ the pin to the reset synchronizer inside it.
      - 470
    * - Test controls
      - west
-     - ``scan_en``, ``test_mode``, ``mbist_mode``
+     - ``test_mode``, ``mbist_mode``
      -
      - static
      - constant in each mode
+   * - Scan enable
+     - west
+     - ``scan_en``
+     -
+     - clk
+     - 5,000 in shift, constant 0 in func and bist
    * - Core reset
      - west
      - ``rst_n``
@@ -434,9 +440,12 @@ drop up to the bumps separately, since the two add.
 Modes and test
 --------------
 
-``test_mode``, ``scan_en`` and ``mbist_mode`` are constants in all modes of
-the constraints, so their delays are not timed. They must come
-from static chip test controls and settle before the mode is used.
+``test_mode`` and ``mbist_mode`` are constants in all modes of the
+constraints, so their delays are not timed. They must come from static chip
+test controls and settle before the mode is used. ``scan_en`` is held at 0 in
+func and bist. In shift mode it is left free and timed like a data input
+against the 10 ns tester clock (5 ns of the period outside the block), so
+the tester can drop it for a capture cycle and raise it again.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +473,7 @@ from static chip test controls and settle before the mode is used.
        released and ``mbist_start`` raised.
    * - shift
      - 1
-     - 1
+     - 1, timed
      - 0
      - one 10 ns tester clock on both pins
      - ``rst_n`` and ``reg_rst_n`` held high. Data enters on ``scan_in`` and
@@ -474,8 +483,8 @@ from static chip test controls and settle before the mode is used.
      - 0
      - 0
      - tester clock
-     - ``scan_en`` low between shifts, with the macro bypass on. Not a mode
-       of the constraints, so untimed.
+     - ``scan_en`` low between shifts, with the macro bypass on. Its
+       changes are timed in shift mode, the capture paths are not.
 
 In bist March C- runs on all 22 macros at 850 MHz. ``mbist_done`` rises 5,124
 cycles after the start, and ``mbist_fail`` and the MBIST and MBIST_MAP
@@ -696,7 +705,7 @@ clock pins ahead of the neighbours' registers by about that much, as the port
 budgets assume.
 
 In the functional mode these pins have no arc: ``test_mode``, ``scan_en``
-and ``mbist_mode`` (constants of the mode), ``hc_last``, ``axi_wstrb``,
+and ``mbist_mode`` (constants of the mode), ``axi_wstrb``,
 ``axi_awprot``, ``axi_arprot`` and bits 1 and 0 of ``axi_awaddr`` and
 ``axi_araddr`` (never read), and bit 0 of ``axi_bresp`` and ``axi_rresp``
 (tied to 0).

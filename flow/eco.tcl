@@ -383,7 +383,8 @@ if {$phase == "setup"} {
   set_case_analysis 1 [get_ports mbist_mode]
   set chosen [hold_candidates $chosen]
   set_case_analysis 0 [get_ports mbist_mode]
-  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  set_case_analysis 1 [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
   set chosen [hold_candidates $chosen]
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   set registers 0

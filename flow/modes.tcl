@@ -18,7 +18,7 @@ proc repair_design_every_net {args} {
 # repair began at -139 ps on 9,030 endpoints, worked 25 minutes on paths from scan_en
 # (the worst at the clock-gate SE pins) and ended at -50 ps on them, while the func
 # mode's paths into data bank 3's write data stayed at -32.4 ps (an own session on the
-# grt-6 database). Shift mode times scan_en at 10 ns.
+# grt-6 database). The shift mode leaves scan_en free and times it at 10 ns.
 proc repair_timing_func {setup_margin hold_margin max_buffer_percent} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
