@@ -1,7 +1,6 @@
 {
   "top": "tickseed",
   "files": [
-    "rtl/tks_sync.sv",
     "rtl/tks_reset_sync.sv",
     "rtl/tks_clock_gate.sv",
     "rtl/tks_sram_256x128.sv",

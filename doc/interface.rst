@@ -381,7 +381,8 @@ time a controller may hold a command.
 
 AXI operations are served one at a time, in arrival order. A write has
 arrived once both its address and its data have been taken, and a read wins a
-tie with a write. No channel is ready again until the response of the current
+tie with a write. A read can be taken while a write has only its address or
+only its data taken, and it is then served first. No channel is ready again until the response of the current
 operation has been taken. A nexus window access waits at most 4 ``clk``
 cycles for the table port, because the failover sequencer uses at most every
 other odd cycle of it. While the core is out of reset every access completes
@@ -436,7 +437,8 @@ A command is sent on a side only when its credit count is above 0, and it
 costs one credit. The count is 0 after a core reset. ``sqx_credit`` is
 registered at the port, and a pulse adds one credit when ``sqx_init`` is 0 in
 the cycle in which the pulse is presented. A pulse in a cycle with
-``sqx_init`` 1 is ignored. The count is 10 bits wide and saturates at 1,023,
+``sqx_init`` 1 is ignored. Each cycle in which ``sqx_credit`` is 1 adds one
+credit, so pulses may come back to back. The count is 10 bits wide and saturates at 1,023,
 so a queue engine must not grant more than 1,023 commands of buffer.
 
 ``sqx_init`` is a register. It is 1 from the 3rd ``clk`` edge after ``rst_n``
@@ -586,6 +588,8 @@ Timing at the ports
      - 5 cycles (hs_valid high in cycle 5), limit 6
    * - The same, meeting a sequencer operation on its slot
      - up to 5 cycles more, for the slot interlock
+   * - The same, behind a completion of the other stream on its slot
+     - up to 6 cycles more
    * - dm_in to dm_out
      - 2 cycles exactly
    * - Sustained command rate
@@ -651,8 +655,9 @@ port is in reset.
        logic that is still running and is then lost with the reset. From the
        3rd edge on, hs_valid, sqa_valid, sqb_valid, mbist_done and mbist_fail
        are 0 and sqa_init and sqb_init are 1. These outputs still show their
-       old values up to the 3rd edge. A command half sent on a submission
-       stream is cut off
+       old values up to the 3rd edge. A status taken at the 1st, 2nd or 3rd
+       edge is delivered and ends its command. A command half sent on a
+       submission stream is cut off
    * - rst_n rises
      - The logic leaves reset at the 5th edge. Ready outputs can rise at the
        5th edge, so the first handshake can complete at the 6th.
@@ -671,8 +676,8 @@ port is in reset.
    * - both
      - each behaves as above, released in either order
 
-A core reset alone loses all commands in flight. None of them gets a status,
-and their queue engines retire them under the link reset. Statuses waiting in
+A core reset alone loses all commands in flight. None of them gets a status
+after the 3rd edge, and their queue engines retire them under the link reset. Statuses waiting in
 the status path are lost, so ``hs_valid`` can fall without a handshake. The
 nexus table and the SRAM contents are kept. Completions of commands from
 before the reset are dropped, because their slots are FREE or carry a newer
