@@ -471,8 +471,10 @@ Requesters are matcher A (0), matcher B (1), allocation (2) and the sequencer
    is granted.
 2. Otherwise the bank picks its highest-priority requester: the matcher of
    the bank's own side (bank[1] equal to the side), then the other matcher,
-   then allocation, then the sequencer. The sequencer takes part only in odd
-   cycles, so that its N stage falls on an odd cycle of the nexus table.
+   then allocation, then the sequencer. An allocation that the bank refused
+   in the cycle before, for any reason, comes ahead of both matchers
+   (Budgets). The sequencer takes part only in odd cycles, so that its N
+   stage falls on an odd cycle of the nexus table.
 3. The pick does not look at the slot interlock. If the slot of the chosen
    requester is in stage C, N, D, E or W of that bank, the bank stays idle
    for the cycle, and lower-priority requesters wait too. This keeps the row
@@ -600,10 +602,11 @@ is the sustained rate. Each beat register takes the next host beat in the
 cycle in which its old beat goes to the data store. The table serves ingress
 only on even cycles, so lookups also come at most every two cycles.
 
-The metadata grant can be late, because the matchers come first at the
-arbiter and a write or an interlock can hold the bank. Grants from the
-allocation queue can come in consecutive cycles, so an allocation that lost
-cycles there catches up later, and the host stream does not wait for it. An
+The metadata grant can be late, because a matcher can come first at the
+arbiter and a write or an interlock can hold the bank. An allocation waits
+at most one cycle for a matcher (Metadata bank pipeline), and grants from the
+allocation queue can come in consecutive cycles, so the queue keeps up with
+the host stream even with all traffic on one side. An
 earlier ingress held two commands, wrote the beats after the grant and made
 no request in the cycle after a grant, and the workload ran at 2.28 cycles
 per command. With the four-command buffer and the allocation queue it runs at
@@ -1171,7 +1174,10 @@ The sizes below follow from that netlist.
      - about 12,600 (12,624 synthesized)
    * - Bank access load
      - all traffic on one side: 0.5 commands per cycle x 2 accesses
-       + 0.5 completions per cycle x 1 access, over two banks
+       + 0.5 completions per cycle x 1 access, over two banks. Neither
+       ingress nor a sender can make up a late allocation, so allocation
+       waits at most one cycle for a matcher and gets its 1.0 in time. The
+       completions take 0.5 of the other 1.0
      - 1.5 of 2 per cycle, 0.5 left for the sequencer
    * - Completion in to status out
      - input, stage A, check and status, FIFO at mid-die, output

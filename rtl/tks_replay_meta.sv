@@ -109,11 +109,16 @@ module tks_replay_meta (
     // the port idle for that cycle. This keeps the compare off the address path to the macro,
     // and the wait is at most five cycles because the op that holds the slot always moves on.
     // The sequencer counts only in odd cycles so that its stage N meets the nexus table's odd slot.
+    // An allocation refused in one cycle goes ahead of both matchers in the next. Allocations come
+    // every two cycles at the sustained rate and a side sends no faster, so a grant that slips is
+    // never made up. The flag is a register and adds no depth to the arbiter.
     logic [3:0]      write_now;
     logic [3:0]      a_valid;
     logic [3:0][1:0] a_req;
     logic [3:0][7:0] a_row;
     logic [3:0][3:0] bank_grant;
+    logic [3:0]      alloc_asked;
+    logic [3:0]      alloc_waited;
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -128,6 +133,9 @@ module tks_replay_meta (
                 asking[r] = req[r] && req_bank[r] == 2'(b) && !write_now[b] && !mbist_mode;
             end
             asking[3] = asking[3] && phase;
+            asking[0] = asking[0] && !alloc_waited[b];
+            asking[1] = asking[1] && !alloc_waited[b];
+            alloc_asked[b] = req[2] && req_bank[2] == 2'(b) && !mbist_mode;
             winner = 4'b0000;
             if (asking[own]) begin
                 winner[own] = 1'b1;
@@ -154,6 +162,16 @@ module tks_replay_meta (
     always_comb begin
         for (int r = 0; r < 4; r++) begin
             grant[r] = bank_grant[0][r] || bank_grant[1][r] || bank_grant[2][r] || bank_grant[3][r];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            alloc_waited <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                alloc_waited[b] <= alloc_asked[b] && !bank_grant[b][2];
+            end
         end
     end
 
