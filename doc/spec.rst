@@ -580,9 +580,10 @@ With t the cycle of the take and g the cycle of the grant:
    * - t
      - allocator's candidate taken (``cand_take``), slot on the reserved list
    * - t+1
-     - beat 0 to lanes 0-1
+     - first beat to its lane pair (beat 0 to lanes 0-1, beat 1 to lanes
+       2-3)
    * - t+2
-     - beat 1 to lanes 2-3, command into the allocation queue
+     - other beat, command into the allocation queue
    * - g >= t+3
      - at the head of the allocation queue: issue queue entry reserved
        unless held (in this or an earlier cycle), metadata request granted
@@ -595,10 +596,14 @@ With t the cycle of the take and g the cycle of the grant:
      - push of {slot, generation, NSID, drive} to the side's queue
 
 A take needs a candidate in the chosen half or the other, and room in the
-allocation queue. It cannot come in the cycle in which the beat 0 of the
-previous command is written, because that command's beat 1 has the store
+allocation queue. It cannot come in the cycle in which the first beat of the
+previous command is written, because that command's other beat has the store
 port in the next cycle. Takes are therefore at least two cycles apart, which
-is the sustained rate. Each beat register takes the next host beat in the
+is the sustained rate. Beat 0 goes first when the sender of the command's
+side reads lanes 0-1 in cycle t, and beat 1 otherwise, because that sender
+reads the other lane pair at t+1 or starts its next slot on lanes 0-1. While
+both run at the sustained rate, ingress and that sender are then on different
+lane pairs in every cycle. Each beat register takes the next host beat in the
 cycle in which its old beat goes to the data store. The table serves ingress
 only on even cycles, so lookups also come at most every two cycles.
 
@@ -606,11 +611,10 @@ The metadata grant can be late, because a matcher can come first at the
 arbiter and a write or an interlock can hold the bank. An allocation waits
 at most one cycle for a matcher (Metadata bank pipeline), and grants from the
 allocation queue can come in consecutive cycles, so the queue keeps up with
-the host stream even with all traffic on one side. An
-earlier ingress held two commands, wrote the beats after the grant and made
-no request in the cycle after a grant, and the workload ran at 2.28 cycles
-per command. With the four-command buffer and the allocation queue it runs at
-2.00.
+the host stream even with all traffic on one side. An earlier ingress held
+two commands, wrote the beats after the grant and made no request in the
+cycle after a grant, and the workload ran at 2.28 cycles per command. With the
+four-command buffer and the allocation queue it runs at 2.00.
 
 A held command reserves no queue entry and is not pushed. ``hc_ready`` is 0
 while CONTROL bit 0 is 0, in bist mode and in reset.

@@ -513,7 +513,9 @@ module tickseed #(
         .dw_bank            (dw_bank),
         .dw_pair            (dw_pair),
         .dw_row             (dw_row),
-        .dw_data            (dw_data)
+        .dw_data            (dw_data),
+        .sender_read        (dr_req),
+        .sender_pair        (dr_pair)
     );
 
     // completion matchers

@@ -58,7 +58,11 @@ module tks_ingress (
     output logic [1:0]      dw_bank,
     output logic            dw_pair,
     output logic [7:0]      dw_row,
-    output logic [255:0]    dw_data
+    output logic [255:0]    dw_data,
+
+    // data store read of each side's sender
+    input  logic [1:0]      sender_read,
+    input  logic [1:0]      sender_pair
 );
 
     localparam logic [1:0] STATE_LIVE = 2'd1;
@@ -97,13 +101,15 @@ module tks_ingress (
     logic              choose_side;
     logic              choose_held;
 
-    // beat 0 of the stored command is written in the cycle after the take, beat 1 after that
+    // the stored command's beats are written in the two cycles after the take
     logic [1:0]        store_ptr;
     logic              store_side;
     logic              pick_half;
     logic              room;
     logic              take;
     logic [1:0]        dw_entry;
+    logic              dw_second;
+    logic              first_pair;
     logic              next_write;
     logic [2:0]        next_write_index;
     logic [7:0]        occupied_next;
@@ -171,8 +177,8 @@ module tks_ingress (
     // ready for the next cycle
     // A beat register can take a new beat in the cycle its old beat goes to the data store,
     // so the write scheduled for the next cycle counts as free space.
-    assign next_write       = take || (dw_valid && !dw_pair);
-    assign next_write_index = take ? {store_ptr, 1'b0} : {dw_entry, 1'b1};
+    assign next_write       = take || (dw_valid && !dw_second);
+    assign next_write_index = take ? {store_ptr, first_pair} : {dw_entry, !dw_pair};
     assign write_ptr_next   = write_ptr + 3'(accept);
 
     always_comb begin
@@ -260,12 +266,18 @@ module tks_ingress (
     end
 
     // slot take and data store write
-    // The take waits while beat 0 of the previous command is being written, because its beat 1
-    // owns the port in the next cycle. The allocation queue must have room for the command.
+    // The take waits while the first beat of the previous command is being written, because its
+    // second beat owns the port in the next cycle. The allocation queue must have room for the
+    // command.
     assign store_side = cmd_side[store_ptr];
     assign pick_half  = cand_valid[store_side] ? store_side : !store_side;
     assign room       = {1'b0, aq_count} + {4'b0000, dw_valid} < 5'(ALLOC_DEPTH);
-    assign take       = looked[store_ptr] && cand_valid[pick_half] && room && !(dw_valid && !dw_pair);
+    assign take       = looked[store_ptr] && cand_valid[pick_half] && room && !(dw_valid && !dw_second);
+
+    // The first beat written is the one whose lane pair the sender of the command's side does not
+    // read in the next cycle. A sender on lanes 0-1 moves to lanes 2-3, and one that is idle or on
+    // lanes 2-3 starts its next slot on lanes 0-1. Writes and reads then alternate out of step.
+    assign first_pair = !sender_read[store_side] || sender_pair[store_side];
 
     assign cand_take[0] = take && !pick_half;
     assign cand_take[1] = take && pick_half;
@@ -275,12 +287,18 @@ module tks_ingress (
             store_ptr <= '0;
             dw_valid  <= 1'b0;
             dw_pair   <= 1'b0;
+            dw_second <= 1'b0;
         end else begin
             if (take) begin
                 store_ptr <= store_ptr + 2'd1;
             end
-            dw_valid <= take || (dw_valid && !dw_pair);
-            dw_pair  <= !take && dw_valid && !dw_pair;
+            dw_valid  <= take || (dw_valid && !dw_second);
+            dw_second <= !take && dw_valid && !dw_second;
+            if (take) begin
+                dw_pair <= first_pair;
+            end else if (dw_valid && !dw_second) begin
+                dw_pair <= !dw_pair;
+            end
         end
     end
 
@@ -301,8 +319,8 @@ module tks_ingress (
 
     assign dw_data = beat_data[{dw_entry, dw_pair}];
 
-    // allocation queue, entered as beat 1 is written
-    assign aq_push    = dw_valid && dw_pair;
+    // allocation queue, entered as the second beat is written
+    assign aq_push    = dw_valid && dw_second;
     assign head_valid = aq_count != 4'd0;
     assign head_side  = aq_side[aq_head];
     assign head_held  = aq_held[aq_head];
