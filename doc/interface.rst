@@ -618,9 +618,9 @@ for their allocation), or a full allocation queue. At the sustained rate
 drains. A held command needs no queue entry and does not stop ingress.
 
 ``cqx_ready`` falls when the matcher's input register holds a completion that
-cannot enter its bank: the bank is taken by the other matcher or a write, the
-slot is held by another operation, or no status credit is left because the
-status path is full. The status path holds up to 10 statuses, 8 in its FIFO
+cannot enter its bank: the bank is taken by the other matcher, a write or an
+allocation that waited a cycle, the slot is held by another operation, or no
+status credit is left because the status path is full. The status path holds up to 10 statuses, 8 in its FIFO
 and 2 in the output registers, and the sequencer always keeps one of the 10
 credits for an error status. With ``hs_ready`` held low the block therefore
 takes exactly 13 hits, 9 into the status path and two in each matcher's input

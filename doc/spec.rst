@@ -471,8 +471,10 @@ Requesters are matcher A (0), matcher B (1), allocation (2) and the sequencer
    is granted.
 2. Otherwise the bank picks its highest-priority requester: the matcher of
    the bank's own side (bank[1] equal to the side), then the other matcher,
-   then allocation, then the sequencer. The sequencer takes part only in odd
-   cycles, so that its N stage falls on an odd cycle of the nexus table.
+   then allocation, then the sequencer. An allocation that the bank refused
+   in the cycle before, for any reason, comes ahead of both matchers
+   (Budgets). The sequencer takes part only in odd cycles, so that its N
+   stage falls on an odd cycle of the nexus table.
 3. The pick does not look at the slot interlock. If the slot of the chosen
    requester is in stage C, N, D, E or W of that bank, the bank stays idle
    for the cycle, and lower-priority requesters wait too. This keeps the row
@@ -578,9 +580,10 @@ With t the cycle of the take and g the cycle of the grant:
    * - t
      - allocator's candidate taken (``cand_take``), slot on the reserved list
    * - t+1
-     - beat 0 to lanes 0-1
+     - first beat to its lane pair (beat 0 to lanes 0-1, beat 1 to lanes
+       2-3)
    * - t+2
-     - beat 1 to lanes 2-3, command into the allocation queue
+     - other beat, command into the allocation queue
    * - g >= t+3
      - at the head of the allocation queue: issue queue entry reserved
        unless held (in this or an earlier cycle), metadata request granted
@@ -593,21 +596,25 @@ With t the cycle of the take and g the cycle of the grant:
      - push of {slot, generation, NSID, drive} to the side's queue
 
 A take needs a candidate in the chosen half or the other, and room in the
-allocation queue. It cannot come in the cycle in which the beat 0 of the
-previous command is written, because that command's beat 1 has the store
+allocation queue. It cannot come in the cycle in which the first beat of the
+previous command is written, because that command's other beat has the store
 port in the next cycle. Takes are therefore at least two cycles apart, which
-is the sustained rate. Each beat register takes the next host beat in the
+is the sustained rate. Beat 0 goes first when the sender of the command's
+side reads lanes 0-1 in cycle t, and beat 1 otherwise, because that sender
+reads the other lane pair at t+1 or starts its next slot on lanes 0-1. While
+both run at the sustained rate, ingress and that sender are then on different
+lane pairs in every cycle. Each beat register takes the next host beat in the
 cycle in which its old beat goes to the data store. The table serves ingress
 only on even cycles, so lookups also come at most every two cycles.
 
-The metadata grant can be late, because the matchers come first at the
-arbiter and a write or an interlock can hold the bank. Grants from the
-allocation queue can come in consecutive cycles, so an allocation that lost
-cycles there catches up later, and the host stream does not wait for it. An
-earlier ingress held two commands, wrote the beats after the grant and made
-no request in the cycle after a grant, and the workload ran at 2.28 cycles
-per command. With the four-command buffer and the allocation queue it runs at
-2.00.
+The metadata grant can be late, because a matcher can come first at the
+arbiter and a write or an interlock can hold the bank. An allocation waits
+at most one cycle for a matcher (Metadata bank pipeline), and grants from the
+allocation queue can come in consecutive cycles, so the queue keeps up with
+the host stream even with all traffic on one side. An earlier ingress held
+two commands, wrote the beats after the grant and made no request in the
+cycle after a grant, and the workload ran at 2.28 cycles per command. With the
+four-command buffer and the allocation queue it runs at 2.00.
 
 A held command reserves no queue entry and is not pushed. ``hc_ready`` is 0
 while CONTROL bit 0 is 0, in bist mode and in reset.
@@ -1172,7 +1179,10 @@ The sizes below follow from that netlist.
      - about 12,600 (12,624 synthesized)
    * - Bank access load
      - all traffic on one side: 0.5 commands per cycle x 2 accesses
-       + 0.5 completions per cycle x 1 access, over two banks
+       + 0.5 completions per cycle x 1 access, over two banks. Neither
+       ingress nor a sender can make up a late allocation, so allocation
+       waits at most one cycle for a matcher and gets its 1.0 in time. The
+       completions take 0.5 of the other 1.0
      - 1.5 of 2 per cycle, 0.5 left for the sequencer
    * - Completion in to status out
      - input, stage A, check and status, FIFO at mid-die, output
