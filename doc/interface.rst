@@ -346,8 +346,7 @@ response.
        1 B), [14] valid
 
 Bits not listed read 0 and ignore writes. A written value is in effect when
-the write response is given. A write that changes the path enables in CONTROL
-restarts the failover scan.
+the write response is given.
 
 The nexus window covers 0x1000 to 0x1FFF. Address bits 11:3 give the entry
 index i and bit 2 selects HI. A write of NEXUS[i].LO goes to a staging
@@ -382,7 +381,8 @@ time a controller may hold a command.
 
 AXI operations are served one at a time, in arrival order. A write has
 arrived once both its address and its data have been taken, and a read wins a
-tie with a write. No channel is ready again until the response of the current
+tie with a write. A read can be taken while a write has only its address or
+only its data taken, and it is then served first. No channel is ready again until the response of the current
 operation has been taken. A nexus window access waits at most 4 ``clk``
 cycles for the table port, because the failover sequencer uses at most every
 other odd cycle of it. While the core is out of reset every access completes
@@ -396,7 +396,9 @@ Host commands
 
 A command is two beats on the valid/ready stream: beat 0 with ``hc_last`` 0,
 ``hc_nexus`` and ``hc_tag``, then beat 1 with ``hc_last`` 1. The beats may be
-apart by any number of cycles. SQE byte k is in beat k / 32, bits
+apart by any number of cycles. A beat whose ``hc_last`` does not match its
+place is taken and dropped, so the second beat of a command cut by a core
+reset is dropped and the next command is framed correctly. SQE byte k is in beat k / 32, bits
 8(k mod 32) + 7 down to 8(k mod 32). The block keeps the beats as they are
 and rewrites two fields on the way out. Tags are not checked and need not be
 unique.
@@ -435,7 +437,8 @@ A command is sent on a side only when its credit count is above 0, and it
 costs one credit. The count is 0 after a core reset. ``sqx_credit`` is
 registered at the port, and a pulse adds one credit when ``sqx_init`` is 0 in
 the cycle in which the pulse is presented. A pulse in a cycle with
-``sqx_init`` 1 is ignored. The count is 10 bits wide and saturates at 1,023,
+``sqx_init`` 1 is ignored. Each cycle in which ``sqx_credit`` is 1 adds one
+credit, so pulses may come back to back. The count is 10 bits wide and saturates at 1,023,
 so a queue engine must not grant more than 1,023 commands of buffer.
 
 ``sqx_init`` is a register. It is 1 from the 3rd ``clk`` edge after ``rst_n``
@@ -563,11 +566,11 @@ completions. Statuses from different sources are merged in a free order.
 Path status and data mover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``path_up`` is a level sampled every cycle. A change restarts the failover
-scan, and slots are moved within two scan periods (8 x LOG_DEPTH cycles),
-provided the status path and the target queue have room. A change that lasts
-less than a scan may be missed by slots that the scan does not reach while it
-lasts.
+``path_up`` is a level sampled every cycle. Slots are moved within two scan
+periods (8 x LOG_DEPTH cycles) of a change, provided the status path and the
+target queue have room. A change that lasts less than a scan may be missed by
+slots that the scan does not reach while it lasts. Changes do not delay the
+scan, however often they come.
 
 ``dm_out`` in cycle t equals ``dm_in`` in cycle t - 2 in func and bist modes
 and through either reset. The bus is not reset, and ``dm_out`` is unknown for
@@ -585,6 +588,8 @@ Timing at the ports
      - 5 cycles (hs_valid high in cycle 5), limit 6
    * - The same, meeting a sequencer operation on its slot
      - up to 5 cycles more, for the slot interlock
+   * - The same, behind a completion of the other stream on its slot
+     - up to 6 cycles more
    * - dm_in to dm_out
      - 2 cycles exactly
    * - Sustained command rate
@@ -613,9 +618,9 @@ for their allocation), or a full allocation queue. At the sustained rate
 drains. A held command needs no queue entry and does not stop ingress.
 
 ``cqx_ready`` falls when the matcher's input register holds a completion that
-cannot enter its bank: the bank is taken by the other matcher or a write, the
-slot is held by another operation, or no status credit is left because the
-status path is full. The status path holds up to 10 statuses, 8 in its FIFO
+cannot enter its bank: the bank is taken by the other matcher, a write or an
+allocation that waited a cycle, the slot is held by another operation, or no
+status credit is left because the status path is full. The status path holds up to 10 statuses, 8 in its FIFO
 and 2 in the output registers, and the sequencer always keeps one of the 10
 credits for an error status. With ``hs_ready`` held low the block therefore
 takes exactly 13 hits, 9 into the status path and two in each matcher's input
@@ -650,8 +655,9 @@ port is in reset.
        logic that is still running and is then lost with the reset. From the
        3rd edge on, hs_valid, sqa_valid, sqb_valid, mbist_done and mbist_fail
        are 0 and sqa_init and sqb_init are 1. These outputs still show their
-       old values up to the 3rd edge. A command half sent on a submission
-       stream is cut off
+       old values up to the 3rd edge. A status taken at the 1st, 2nd or 3rd
+       edge is delivered and ends its command. A command half sent on a
+       submission stream is cut off
    * - rst_n rises
      - The logic leaves reset at the 5th edge. Ready outputs can rise at the
        5th edge, so the first handshake can complete at the 6th.
@@ -670,8 +676,8 @@ port is in reset.
    * - both
      - each behaves as above, released in either order
 
-A core reset alone loses all commands in flight. None of them gets a status,
-and their queue engines retire them under the link reset. Statuses waiting in
+A core reset alone loses all commands in flight. None of them gets a status
+after the 3rd edge, and their queue engines retire them under the link reset. Statuses waiting in
 the status path are lost, so ``hs_valid`` can fall without a handshake. The
 nexus table and the SRAM contents are kept. Completions of commands from
 before the reset are dropped, because their slots are FREE or carry a newer
@@ -766,9 +772,8 @@ outcome listed.
        after the write response uses the new entry. Commands already queued
        keep their drive and NSID
    * - AXI write of CONTROL during traffic
-     - Takes effect at the write response, and a change of the path enables
-       restarts the scan. Slots already queued on a side that is disabled are
-       moved or held by the scan
+     - Takes effect at the write response. Slots already queued on a side
+       that is disabled are moved or held by the scan
    * - Credits exhausted on one side
      - That side sends nothing, and the other side goes on. Its queue fills
        with 8 commands, and then the allocation of a new command for that side
