@@ -384,8 +384,6 @@ package tks_ref_pkg;
                 drain = old_drain;
                 prescale = old_prescale;
             end
-            if (addr == REG_CONTROL && data[2:1] != control[2:1])
-                scan_restarted();
             case (addr)
                 REG_CONTROL:   control = data[2:0];
                 REG_TIMEOUT:   timeout = data[15:0];
@@ -398,19 +396,9 @@ package tks_ref_pkg;
                 t_change_cfg = cycle;
         endfunction
 
-        // The sequencer scan starts again from slot 0 after every change of the paths or path
-        // enables, so a slot high in the log may wait that much longer for its DRAIN to be seen.
-        function void scan_restarted();
-            for (int s = 0; s < SLOTS; s++)
-                if (draining[s])
-                    drain_high[s] = max2(drain_high[s], int'(cycle - drain_from[s]) + scan_pass_cycles());
-        endfunction
-
         function void set_path(logic [47:0] value);
             if (trace && value != path_up)
                 $display("[%0d] path_up %h", cycle, value);
-            if (value != path_up)
-                scan_restarted();
             for (int b = 0; b < 48; b++)
                 if (value[b] != path_up[b])
                     t_change_path[b] = cycle;

@@ -1421,7 +1421,7 @@
             check_drops("completion against timeout");
         end
 
-        // long-idle slots reallocated while scans restart on an unrelated drive (R8)
+        // long-idle slots reallocated while an unrelated drive's path changes (R8)
         reissues_before = model.reissues_seen;
         set_config(0, 2000, 200, 3);
         host.nexus_pool.delete();
