@@ -27,11 +27,12 @@ place: $(PNR)/4_place.odb
 .PHONY: scan spares
 scan: $(PNR)/5_scan.odb
 spares: $(PNR)/5_1_spares.odb
-.PHONY: cts recover groute route repair reroute eco finish gds
+.PHONY: cts recover groute route fix repair reroute eco finish gds
 cts: $(PNR)/6_cts.odb
 recover: $(PNR)/6_2_recover.odb
 groute: $(PNR)/7_grt.odb
 route: $(PNR)/8_route.odb
+fix: $(PNR)/8_fixed.odb
 repair: $(PNR)/8_1_repair.odb
 reroute: $(PNR)/8_2_reroute.odb
 eco: $(PNR)/8_eco.odb
@@ -80,6 +81,9 @@ $(PNR)/groute.stamp: flow/groute.tcl flow/decap.tcl flow/regions.tcl flow/clocks
 FIRST_ROUTE ?= single
 $(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^),ROUTE_STAGE=$(FIRST_ROUTE))
+
+$(PNR)/fix.stamp: flow/route_fix.tcl flow/route_fix_moves.txt flow/checks.tcl flow/settings.tcl $(PNR)/droute.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/repair.stamp: flow/eco_repair.tcl flow/padding.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -179,6 +183,20 @@ $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
 	$(stage_begin)
 	INPUT_DB=$(PNR)/7_grt.odb OUTPUT_DB=$@.tmp REPORT_DIR=$(PNR)/reports ROUTE_STAGE=$(FIRST_ROUTE) \
 	  openroad -threads $(DROUTE_THREADS) -no_init -exit flow/droute.tcl 2>&1 | tee $(PNR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.tmp $@
+	$(stage_end)
+
+# Repair of the first route's last markers on its database (flow/route_fix.tcl): cells of
+# flow/route_fix_moves.txt move along their rows, and the nets at the markers are routed again
+# with every other wire held. It is not in the default path: on the first route of run
+# signoff-9 it left 2 to 17 markers in each of its trials (runs/fix-1.rst).
+# ECO_INPUT=$(PNR)/8_fixed.odb takes its result to the swaps.
+$(PNR)/8_fixed.odb: $(PNR)/fix.stamp $(PNR)/8_route.odb
+	$(stage_begin)
+	INPUT_DB=$(PNR)/8_route.odb DRC_REPORT=$(PNR)/reports/8_route_drc.rpt FIX_MOVES=flow/route_fix_moves.txt \
+	  OUTPUT_DB=$@.tmp \
+	  REPORT_DIR=$(PNR)/reports $(OPENROAD_ROUTE) flow/route_fix.tcl 2>&1 | tee $(PNR)/8_fix.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 	$(stage_end)
 
@@ -349,6 +367,7 @@ function:
 mutant-proofs:
 	scripts/mutant_proofs/run.sh
 	scripts/mutant_proofs/run.sh tests/cases/mutant_proof_caught.sby | grep -q '^MUTANT 31 DIFFERS '
+	scripts/mutant_proofs/run.sh tests/cases/mutant_proof_unpaired.sby | grep -q '^MUTANT 32 UNDECIDED equiv ERROR '
 
 early: $(PNR)/4_place.odb
 	signoff run signoff/tickseed.toml --early $(PNR)/4_place.odb -j $(THREADS)

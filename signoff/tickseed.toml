@@ -71,7 +71,6 @@ what = "unread_input"
 names = ["axi_wstrb", "axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register access is a whole 32-bit word, and protection is not checked"
 
-# Every command is exactly two beats, so ingress counts the beats.
 # Both resets assert asynchronously and release through their synchronizers. In shift
 # mode the resets bypass the synchronizers, and only the chains are searched there.
 [[crossing]]

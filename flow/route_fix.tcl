@@ -1,0 +1,296 @@
+# Repair of the detailed route's last markers on the routed database
+#
+# The cells of FIX_MOVES move along their rows by whole sites into free space, where a marker
+# sits on the pins of cells that abut. The nets that the markers of the first route's report
+# name, the nets of the moved cells, and the short signal nets with a wire shape within
+# FIX_MARGIN um of a marker lose their wires and are routed again along their global-route
+# guides. Every other net keeps its wires as fixed shapes. With no marker in the report the
+# database is written unchanged and no cell moves. Markers left after the repair stop the stage.
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/checks.tcl
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+# Only nets of at most FIX_MARGIN_PINS pins join by nearness, so that a long net's route stays.
+set margin [ord::microns_to_dbu [expr {[info exists ::env(FIX_MARGIN)] ? $::env(FIX_MARGIN) : 0.0}]]
+set margin_pins [expr {[info exists ::env(FIX_MARGIN_PINS)] ? $::env(FIX_MARGIN_PINS) : 4}]
+
+# Markers of the first route
+set handle [open $::env(DRC_REPORT)]
+set text [read $handle]
+close $handle
+set markers {}
+set marker_nets [dict create]
+set current {}
+foreach line [split $text "\n"] {
+  if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+    set current [list type [string trim $type] nets {}]
+  } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict lappend current nets $name
+      }
+    }
+  } elseif {[regexp {^\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)$} \
+      $line -> x0 y0 x1 y1 layer]} {
+    if {$current eq {}} {
+      error "marker box without a violation type: $line"
+    }
+    dict set current box [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    dict set current layer $layer
+    lappend markers $current
+    puts "marker: [dict get $current type] on $layer at ($x0 $y0) - ($x1 $y1), nets [dict get $current nets]"
+    set current {}
+  } elseif {[string trim $line] ne ""} {
+    error "unread line in $::env(DRC_REPORT): $line"
+  }
+}
+set expected [regexp -all -line {^violation type:} $text]
+if {[llength $markers] != $expected} {
+  error "read [llength $markers] marker boxes of $expected markers"
+}
+
+if {[llength $markers] == 0} {
+  puts "route fix: no markers, the database is unchanged"
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
+# Nets to route again
+proc signal_net {net} {
+  return [expr {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+set touched [dict create]
+foreach marker $markers {
+  foreach name [dict get $marker nets] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      error "marker net $name is not in the database"
+    }
+    if {[signal_net $net]} {
+      dict set touched $name 1
+    }
+  }
+}
+
+# Cell moves
+# Each line of FIX_MOVES is an instance, its lower left corner in um as the first route left
+# it, and the sites to move it, east when positive. A cell found elsewhere, or a target that
+# overlaps another cell or leaves its row, stops the stage, so a list written for one layout
+# never moves a cell of another.
+set handle [open $::env(FIX_MOVES)]
+set move_lines [split [read $handle] "\n"]
+close $handle
+set moved 0
+foreach line $move_lines {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 4 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]] ||
+      ![string is integer [lindex $line 3]]} {
+    error "unread line in $::env(FIX_MOVES): $line"
+  }
+  lassign $line name x_um y_um sites
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    error "move: no instance $name"
+  }
+  lassign [$inst getLocation] x y
+  if {$x != [ord::microns_to_dbu $x_um] || $y != [ord::microns_to_dbu $y_um]} {
+    error [format "move: %s is at (%.3f %.3f), not at (%s %s)" $name [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] $x_um $y_um]
+  }
+  set row_found NULL
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x} {
+      set row_found $row
+    }
+  }
+  if {$row_found == "NULL"} {
+    error "move: $name is on no row"
+  }
+  set site_width [[$row_found getSite] getWidth]
+  set box [$inst getBBox]
+  set new_x [expr {$x + $sites * $site_width}]
+  set new_x_max [expr {[$box xMax] + $sites * $site_width}]
+  if {$sites == 0 || $new_x < [[$row_found getBBox] xMin] || $new_x_max > [[$row_found getBBox] xMax]} {
+    error "move: $name by $sites sites leaves its row"
+  }
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
+        [$other_box xMin] < $new_x_max && [$other_box xMax] > $new_x} {
+      error "move: $name by $sites sites overlaps [$other getName]"
+    }
+  }
+  $inst setLocation $new_x $y
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[signal_net $net]} {
+      dict set touched [$net getName] 1
+    }
+  }
+  puts [format "move: %s (%s) by %d sites to (%.3f %.3f)" $name [[$inst getMaster] getName] $sites \
+    [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $y]]
+}
+
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {![signal_net $net] || [$net getWire] == "NULL" || [dict exists $touched [$net getName]] ||
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > $margin_pins} {
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  $iterator begin [$net getWire]
+  set near 0
+  while {!$near && [$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      foreach marker $markers {
+        lassign [dict get $marker box] x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 - $margin && [$shape xMin] <= $x1 + $margin &&
+            [$shape yMax] >= $y0 - $margin && [$shape yMin] <= $y1 + $margin} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+  }
+  if {$near} {
+    dict set touched [$net getName] 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] == 0} {
+    error "net $name has no global-route guides"
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+puts "route fix: [llength $markers] markers, wires of [dict size $touched] nets removed: [dict keys $touched]"
+
+# Held nets
+# The detailed router routes every net that has guides once more, and it drops the wire of a
+# special net. So every other net is held as a special net with its wires copied as fixed
+# shapes, its own wire detached and no guides, and it gets its wire and guides back after the
+# route.
+set held {}
+set held_guides {}
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] == "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via == "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE
+      } else {
+        # Direction 1 is horizontal and 2 vertical, so that the router takes the shape's
+        # own width and ends.
+        set direction [expr {[$shape xMax] - [$shape xMin] >= [$shape yMax] - [$shape yMin] ? 1 : 2}]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] COREWIRE $direction
+      }
+      incr held_shapes
+    }
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  set wire [$net getWire]
+  $wire detach
+  $net setSpecial
+  lappend held $net $swire $wire
+}
+puts "route fix: [expr {[llength $held] / 3}] nets held with $held_shapes shapes"
+
+# Pin access
+# With the old access points kept, the router's write-back can stop with DRT-0300 (preferred
+# access point not found), so the catalog is cleared and the router finds the access of every
+# pin again. No shape changes with it.
+set masters [dict create]
+set last_index 0
+foreach inst [$block getInsts] {
+  set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
+  $inst setPinAccessIdx -1
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index <= $last_index} {incr index} {
+        $mpin clearPinAccess $index
+      }
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set drc_report $report_dir/8_fix_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+foreach {net swire wire} $held {
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+  if {[$net getWire] ne $wire || [llength [$net getSWires]] > 0} {
+    error "held net [$net getName] did not get its wire back"
+  }
+}
+set box [odb::Rect]
+foreach entry $held_guides {
+  lassign $entry net layer via_layer x0 y0 x1 y1 congested jumper term
+  $box init $x0 $y0 $x1 $y1
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $term
+}
+set left 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set left [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+puts "route fix: $left router markers after the repair"
+if {$left > 0} {
+  error "the repair left $left markers ($drc_report)"
+}
+set unrouted {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "repaired nets without wires: $unrouted"
+}
+check_placement -verbose
+check_antennas -report_file $report_dir/8_fix_antennas.rpt
+write_db $::env(OUTPUT_DB)
