@@ -22,8 +22,10 @@ if {![grt::have_routes]} {
 # The stage 'single' is one route taken straight to the threshold-voltage swaps, without
 # the repair and second route, where those don't fit into the time at hand. The router
 # counts passes from 0, so an end of 10 gives eleven (route-5: 84 markers after the
-# eleventh, in 130 minutes, the last two 28 and 23 minutes on one cluster).
-set droute_rounds {route 6 reroute 12 single 10}
+# eleventh, in 130 minutes, the last two 28 and 23 minutes on one cluster). The router stops
+# at the first pass with no marker. In signoff-9 the eleventh pass of 'single' still left two
+# markers (34 after the eighth, a stubborn-tiles pass, then 2, 2, 2), so it may run to 21.
+set droute_rounds {route 6 reroute 12 single 20}
 set stage $::env(ROUTE_STAGE)
 if {![dict exists $droute_rounds $stage]} {
   error "no detailed-route rounds are set for stage '$stage'"
