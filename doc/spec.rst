@@ -841,9 +841,10 @@ means w.retries >= MAX_RETRY, and other is the side that is not w.side.
 
 The target of a held slot is e.pref if usable, else the other side if usable.
 
-A reissue on side y first needs room in queue y. The sequencer checks for two
-free entries in D and reserves one in E, while ingress needs one, so the two
-cannot take the last entry between them. Without room the slot is left
+A reissue on side y first needs room in queue y. The sequencer checks for three
+free entries in D and reserves one in E. Ingress can reserve one in each of
+those two cycles, because grants to the allocation queue come in consecutive
+cycles, so the two cannot take the last entry between them. Without room the slot is left
 unchanged and the scan moves on. The reissue writes {gen + 1, y, LIVE, now,
 retries + 1 from LIVE or + bit 0 from HELD, (mask << 1) | 1, e.drive}. In W it
 cancels any queued copy {s, w.gen} and pushes {s, gen + 1, e.NSID, e.drive}

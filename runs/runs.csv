@@ -79,3 +79,6 @@ recover-1,6_cts of spares-1 at 8decc45,area recovery,func,-1.0,,-3.8,,,,,"placem
 grt-12,recover-1 at 8decc45,global route,,,,,0,,52.24,12984.8,"zero overflow; 783 repair and 641 hold buffers; decap 39,495 cells 12,272 um2 (west 6,792, east 3,080, channels 2,400)"
 route-9,grt-12,detailed route,,,,,,0,,,"zero markers after the ninth pass, 66 minutes on 14 threads (release-1.0: 50); router memory about 35 GB"
 eco-10,route-9 (make gds),threshold-voltage ECO,func,2.2,0.0,3.2,,,,,"82 setup swaps; bist setup +6.5 ps; SLVT 4.99%; flow's timing, no sign-off run"
+mutants-4,RTL and bench of 0f3f249 (make function),mutants,,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants (and the last CI run, on the same RTL): 25 of 30 (83.3%, bar 85%) and 19 of 20 in control; survivors 5, 6, 7, 17, 24 and control 110; mutant 0 proved equivalent by the command; on the RTL of a28d617 (before the hc_last mend) the command had proved 24 equivalent and gave 26 of 30"
+mutants-5,RTL of 0f3f249 with patience = 8 and 16 (copies of the configuration under build/),mutants,,,,,,,,,"the same 25 of 30 and the same survivors at both: the command's yosys-abc dprove for mutant 24 keeps its fixed 20 s CPU limit (prlimit --cpu=20) at any patience; make mutant-proofs proves 24 equivalent in 14 s (Yosys equiv_simple -seq 2 on tks_slot_alloc at LOG_DEPTH 768)"
+fix-1,first route of signoff-9 (0f3f249),route fix,,,,,,2,,,"six trials of flow/route_fix.tcl on the two markers at (177.0, 109.5) um, with and without cell moves: 2 to 17 markers left, two stopped; see runs/fix-1.rst"
