@@ -82,7 +82,7 @@ FIRST_ROUTE ?= single
 $(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^),ROUTE_STAGE=$(FIRST_ROUTE))
 
-$(PNR)/fix.stamp: flow/route_fix.tcl flow/route_fix_moves.txt flow/checks.tcl flow/settings.tcl $(PNR)/droute.stamp FORCE
+$(PNR)/fix.stamp: flow/route_fix.tcl flow/route_fix_moves.txt flow/route_fix_resizes.txt flow/checks.tcl flow/settings.tcl $(PNR)/droute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/repair.stamp: flow/eco_repair.tcl flow/padding.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
@@ -91,7 +91,7 @@ $(PNR)/repair.stamp: flow/eco_repair.tcl flow/padding.tcl flow/spef.tcl flow/ext
 $(PNR)/reroute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/repair.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(PNR)/eco.stamp: flow/eco.tcl flow/clocks.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/reroute.stamp FORCE
+$(PNR)/eco.stamp: flow/eco.tcl flow/clocks.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/reroute.stamp $(PNR)/fix.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/finish.stamp: flow/finish.tcl flow/extract.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(PNR)/eco.stamp FORCE
@@ -186,15 +186,15 @@ $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
 	mv $@.tmp $@
 	$(stage_end)
 
-# Repair of the first route's last markers on its database (flow/route_fix.tcl): cells of
-# flow/route_fix_moves.txt move along their rows, and the nets at the markers are routed again
-# with every other wire held. It is not in the default path: on the first route of run
-# signoff-9 it left 2 to 17 markers in each of its trials (runs/fix-1.rst).
-# ECO_INPUT=$(PNR)/8_fixed.odb takes its result to the swaps.
+# Repair on the first route's database (flow/route_fix.tcl): cells of
+# flow/route_fix_resizes.txt take a stronger master and cells of flow/route_fix_moves.txt move
+# along their rows, and their nets and the nets at the route's markers are routed again with
+# every other wire held. Marker repairs by it alone left 2 to 17 markers on the first route of
+# run signoff-9 (runs/fix-1.rst); the resize of signoff-10 routed clean.
 $(PNR)/8_fixed.odb: $(PNR)/fix.stamp $(PNR)/8_route.odb
 	$(stage_begin)
 	INPUT_DB=$(PNR)/8_route.odb DRC_REPORT=$(PNR)/reports/8_route_drc.rpt FIX_MOVES=flow/route_fix_moves.txt \
-	  OUTPUT_DB=$@.tmp \
+	  FIX_RESIZES=flow/route_fix_resizes.txt OUTPUT_DB=$@.tmp \
 	  REPORT_DIR=$(PNR)/reports $(OPENROAD_ROUTE) flow/route_fix.tcl 2>&1 | tee $(PNR)/8_fix.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
@@ -226,8 +226,8 @@ $(PNR)/8_2_reroute.odb: $(PNR)/reroute.stamp $(PNR)/8_1_repair.odb
 	mv $@.tmp $@
 	$(stage_end)
 
-# The swaps take the first routed database by default (see FIRST_ROUTE above).
-ECO_INPUT ?= $(PNR)/8_route.odb
+# The swaps take the first routed database after its repair by default (see FIRST_ROUTE above).
+ECO_INPUT ?= $(PNR)/8_fixed.odb
 $(PNR)/8_eco.spef: $(PNR)/eco.stamp $(ECO_INPUT)
 	$(stage_begin)
 	INPUT_DB=$(ECO_INPUT) OUTPUT_SPEF=$@.tmp \

@@ -735,9 +735,13 @@ line gives a pin, its direction, its layer and the centre of its shape from
 the die's lower-left corner in um, in order along the edge: north to south on
 the west and east edges, west to east on the north and south edges.
 
-The pins are placed by the floorplan, so the files hold for every later
-layout. ``make views`` fails when a fresh copy from the final database
-differs from the committed one.
+The floorplan places the pins. Clock and data mover pins have fixed places,
+and the others lie in their interface's stretch of edge in an order that the
+pin placer takes from the netlist, so a change of the logic at the ports can
+change it. ``hc_last``, which had no load in release 1.0 and sat at the north
+end of the ``hc_`` stretch, now lies inside it, and the pins of that stretch
+south of it moved by one place. ``make views`` fails when a fresh copy from
+the final database differs from the committed one.
 
 Spare cells and metal-only ECOs
 -------------------------------

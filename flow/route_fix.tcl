@@ -1,11 +1,12 @@
 # Repair of the detailed route's last markers on the routed database
 #
-# The cells of FIX_MOVES move along their rows by whole sites into free space, where a marker
+# The cells of FIX_RESIZES take a stronger master, where a net's slew is over its limit, and
+# the cells of FIX_MOVES move along their rows by whole sites into free space, where a marker
 # sits on the pins of cells that abut. The nets that the markers of the first route's report
 # name, the nets of the moved cells, and the short signal nets with a wire shape within
 # FIX_MARGIN um of a marker lose their wires and are routed again along their global-route
-# guides. Every other net keeps its wires as fixed shapes. With no marker in the report the
-# database is written unchanged and no cell moves. Markers left after the repair stop the stage.
+# guides. Every other net keeps its wires as fixed shapes. With no marker in the report and no
+# resize the database is written unchanged and no cell moves. Markers left after the repair stop the stage.
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/checks.tcl
@@ -53,8 +54,28 @@ if {[llength $markers] != $expected} {
   error "read [llength $markers] marker boxes of $expected markers"
 }
 
-if {[llength $markers] == 0} {
-  puts "route fix: no markers, the database is unchanged"
+# Resizes
+# Each line of FIX_RESIZES is an instance, its lower left corner in um as the first route left
+# it, and the master it takes, of the same height. A wider master grows east into free space;
+# a cell found elsewhere or a target that overlaps another cell stops the stage.
+set resizes {}
+if {[info exists ::env(FIX_RESIZES)]} {
+  set handle [open $::env(FIX_RESIZES)]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 4 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+      error "unread line in $::env(FIX_RESIZES): $line"
+    }
+    lappend resizes $line
+  }
+  close $handle
+}
+
+if {[llength $markers] == 0 && [llength $resizes] == 0} {
+  puts "route fix: no markers and no resizes, the database is unchanged"
   write_db $::env(OUTPUT_DB)
   exit
 }
@@ -138,6 +159,44 @@ foreach line $move_lines {
   }
   puts [format "move: %s (%s) by %d sites to (%.3f %.3f)" $name [[$inst getMaster] getName] $sites \
     [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $y]]
+}
+
+foreach line $resizes {
+  lassign $line name x_um y_um master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst == "NULL" || $master == "NULL"} {
+    error "resize: no instance $name or no master $master_name"
+  }
+  lassign [$inst getLocation] x y
+  if {$x != [ord::microns_to_dbu $x_um] || $y != [ord::microns_to_dbu $y_um]} {
+    error [format "resize: %s is at (%.3f %.3f), not at (%s %s)" $name [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] $x_um $y_um]
+  }
+  set old_master [[$inst getMaster] getName]
+  if {[$master getHeight] != [[$inst getMaster] getHeight]} {
+    error "resize: $master_name is not as high as $old_master"
+  }
+  set box [$inst getBBox]
+  set new_x_max [expr {$x + [$master getWidth]}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
+        [$other_box xMin] < $new_x_max && [$other_box xMax] > $x} {
+      error "resize: $name as $master_name overlaps [$other getName]"
+    }
+  }
+  $inst swapMaster $master
+  if {[[$inst getMaster] getName] ne $master_name} {
+    error "resize: $name did not take $master_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[signal_net $net]} {
+      dict set touched [$net getName] 1
+    }
+  }
+  puts "resize: $name from $old_master to $master_name"
 }
 
 set path [odb::dbWirePath]

@@ -70,4 +70,6 @@ trial ran on a copy of the first route's database on 6 or 8 threads, about 10 mi
 With every other net held, the router cannot move the long nets that share the track, so
 no trial cleared the spot. The stage stays in the tree outside the default path (``make
 fix``, with the trials' moves listed in ``flow/route_fix_moves.txt`` and none in force),
-and the single route was given more passes instead (``flow/droute.tcl``).
+and the single route was given more passes instead (``flow/droute.tcl``). Run again from
+the same global route on 14 threads, it repeated the eleven passes marker for marker and
+cleared the two in its twelfth pass (stubborn tiles), 69 minutes in all (runs/signoff-9.rst).
