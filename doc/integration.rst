@@ -804,7 +804,7 @@ specification*, Floorplan). The list in the hand-off views also names, for
 each cluster, the RTL unit whose cells lie nearest (``u_regs``,
 ``u_ingress``, ``u_cpl_a`` and so on).
 
-.. list-table:: Clusters by region (run FIGURE(run))
+.. list-table:: Clusters by region (run signoff-10)
    :header-rows: 1
 
    * - Region
@@ -813,27 +813,27 @@ each cluster, the RTL unit whose cells lie nearest (``u_regs``,
    * - ``west``
      - west zone, west of the macro tiers, with ingress, the status output
        and the register file
-     - FIGURE(clusters_west)
+     - 11
    * - ``spine``
      - logic spine between the macro tiers
-     - FIGURE(clusters_spine)
+     - 10
    * - ``east``
      - east zone, east of the macro tiers, with the submission and
        completion registers and the matchers
-     - FIGURE(clusters_east)
+     - 8
    * - ``channel``
      - within the height of a macro tier, in the pin channels and gaps
        between its macros
-     - FIGURE(clusters_channel)
+     - 13
 
-In the final layout (run FIGURE(run)) the centre of each cluster is
-FIGURE(cluster_pitch_median) um from its nearest neighbour at the median,
-and FIGURE(cluster_pitch_max) um at most. No standard cell is more than
-FIGURE(cluster_reach) um from a cluster centre, the farthest being
-FIGURE(cluster_reach_cell). These distances are straight lines, from the
-centre of a cell to the mean of the cell centres of a cluster, and fill,
-decap and taps are left out. The spares take FIGURE(spare_area) um2 and
-count as cells in the utilization of FIGURE(utilization).
+In the final layout (run signoff-10) the centre of each cluster is 28.6 um
+from its nearest neighbour at the median, and 46.3 um at most. No standard
+cell is more than 51.8 um from a cluster centre, the farthest being a clock
+gate of metadata bank 1 (``u_meta.g_bank[1].u_ram.u_clock_gate.u_icg``),
+nearest to cluster 37. These distances are straight lines, from the centre
+of a cell to the mean of the cell centres of a cluster, and fill, decap and
+taps are left out. The spares take 94.2 um2 and count as cells in the
+utilization of 52.32%.
 
 Spare-cell list
 ~~~~~~~~~~~~~~~
@@ -921,18 +921,18 @@ take every other gap after routing. Decap cells have the LEF class CORE
 SPACER and, like the fillers, take no part in the utilization. They carry
 M1 shapes of their own, so a metal-only ECO leaves them where they are.
 
-.. list-table:: Decap by region (run FIGURE(run))
+.. list-table:: Decap by region (run signoff-10)
    :header-rows: 1
 
    * - Region
      - Decap area
    * - ``west``
-     - FIGURE(decap_west) um2
+     - 5,850.5 um2
    * - ``spine``
-     - FIGURE(decap_spine) um2
+     - 0.0 um2
    * - ``east``
-     - FIGURE(decap_east) um2
+     - 3,069.9 um2
    * - ``channel``
-     - FIGURE(decap_channel) um2
+     - 2,641.1 um2
    * - total
-     - FIGURE(decap_area) um2
+     - 11,561.6 um2

@@ -82,3 +82,8 @@ eco-10,route-9 (make gds),threshold-voltage ECO,func,2.2,0.0,3.2,,,,,"82 setup s
 mutants-4,RTL and bench of 0f3f249 (make function),mutants,,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants (and the last CI run, on the same RTL): 25 of 30 (83.3%, bar 85%) and 19 of 20 in control; survivors 5, 6, 7, 17, 24 and control 110; mutant 0 proved equivalent by the command; on the RTL of a28d617 (before the hc_last mend) the command had proved 24 equivalent and gave 26 of 30"
 mutants-5,RTL of 0f3f249 with patience = 8 and 16 (copies of the configuration under build/),mutants,,,,,,,,,"the same 25 of 30 and the same survivors at both: the command's yosys-abc dprove for mutant 24 keeps its fixed 20 s CPU limit (prlimit --cpu=20) at any patience; make mutant-proofs proves 24 equivalent in 14 s (Yosys equiv_simple -seq 2 on tks_slot_alloc at LOG_DEPTH 768)"
 fix-1,first route of signoff-9 (0f3f249),route fix,,,,,,2,,,"six trials of flow/route_fix.tcl on the two markers at (177.0, 109.5) um, with and without cell moves: 2 to 17 markers left, two stopped; see runs/fix-1.rst"
+route-10,grt of signoff-9 (0f3f249),detailed route,,,,,,2,,,"first route of signoff-9, stage single with eleven passes: 41,716 ... 34, 34, 2, 2, 2 markers, 66 minutes on 14 threads"
+route-11,grt of signoff-9 (ff5a971),detailed route,,,,,,0,,,"the same global route with up to 21 passes: the eleven passes repeated marker for marker, zero markers after the twelfth (stubborn tiles), 68 minutes on 14 threads"
+eco-11,route-11,threshold-voltage ECO,func,0.1,0.0,2.9,,,,,"137 setup and 15 hold swaps; func setup -24.1 ps before; bist setup +0.4 ps, hold +3.5 ps; SLVT 4.07%; flow's timing"
+signoff-9,eco-11 with the sources of fa8fb69,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.8,"SIGNOFF FAIL, 27 passed; failed: electrical (27 pins of net10768 over 320 ps at SS, worst 342.9 ps), record (runs/signoff.csv of release 1.0); open: mutants (25 of 30); IR 1.91%/1.71%; power 97.67 mW; own checks pass; views fail on the west pin order only; 69 minutes beside the CI check; see runs/signoff-9.rst"
+ci-1,clean clone of fa8fb69,.ci/run,,,,,,,,,"passed in 32 min 27 s beside the second detailed route and sign-off-9 (function sign-off OPEN on the mutants row, fault-tests: each of the four runs passes on rtl/ and fails on 01c552f with its own error line)"
