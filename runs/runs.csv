@@ -87,3 +87,5 @@ route-11,grt of signoff-9 (ff5a971),detailed route,,,,,,0,,,"the same global rou
 eco-11,route-11,threshold-voltage ECO,func,0.1,0.0,2.9,,,,,"137 setup and 15 hold swaps; func setup -24.1 ps before; bist setup +0.4 ps, hold +3.5 ps; SLVT 4.07%; flow's timing"
 signoff-9,eco-11 with the sources of fa8fb69,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.8,"SIGNOFF FAIL, 27 passed; failed: electrical (27 pins of net10768 over 320 ps at SS, worst 342.9 ps), record (runs/signoff.csv of release 1.0); open: mutants (25 of 30); IR 1.91%/1.71%; power 97.67 mW; own checks pass; views fail on the west pin order only; 69 minutes beside the CI check; see runs/signoff-9.rst"
 ci-1,clean clone of fa8fb69,.ci/run,,,,,,,,,"passed in 32 min 27 s beside the second detailed route and sign-off-9 (function sign-off OPEN on the mutants row, fault-tests: each of the four runs passes on rtl/ and fails on 01c552f with its own error line)"
+fix-2,route-11 (53e92ce),route fix,,,,,,0,,,"resize of place10768 (BUFx5 to BUFx12f, net10768 and its input net routed again with every other wire held): zero router markers after 11 passes; sign-off's routing check then found one M4 corner-spacing violation on net10768 (signoff-10)"
+signoff-10,fix-2 and eco with the sources of 53e92ce,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"SIGNOFF FAIL, 27 passed; failed: routing (1 M4 corner spacing on net10768); open: mutants (25 of 30); electrical passes (worst slew 309.2 ps); IR 1.91%/1.71%; power 97.67 mW; own checks and views pass; runs/signoff.csv renewed (--record); 81 minutes; see runs/signoff-10.rst"

@@ -6,64 +6,61 @@ completion returns, sends it to controller A or B of the drive that owns the LUN
 on the other controller when a path is lost or the command times out. It is one flat block in
 ASAP7 at 850 MHz, with MBIST on every macro and 16 scan chains.
 
-![Final layout of run eco-9 (route-8 with the macro clock trim and threshold-voltage swaps), which release-1.0 rebuilt with the same DEF](runs/final.png)
+![Final layout of run signoff-10](runs/signoff-10.png)
 
-Release 1.0 is the run release-1.0: one `make signoff` from a clean checkout of commit
-`01c552f` built every stage from synthesis to the GDS, and its whole sign-off run printed
-**SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not applicable),
-with `signoff/pending` empty and every own check passing at its first attempt. Every
-hand-off view was built and read back beside the sign-off run, and `make views` found
-them up to date. `signoff run signoff/tickseed.toml --release` on the same layout printed
-SIGNOFF PASS under the release bars too. The block is signed off and released. The
-figures below come from release-1.0 and its own checks unless a row names another run;
-the layout is the same as that of the earlier run signoff-8 (runs/release-1.0.rst).
+Release 1.0 (commit `01c552f`, run release-1.0) is signed off and released; it is rebuilt
+with `make signoff` in a clean checkout of that commit. Main has since taken the mends of four
+faults found by driving release 1.0 at its ports, and one constraint gap:
+
+- issue-queue entries lost or sent twice when ingress and the sequencer fill one queue: the
+  sequencer now checks for three free entries (*Tickseed-MPF specification*, Sequencer);
+- a core reset between the beats of a command misframed every later command: ingress drops a
+  beat whose `hc_last` disagrees with its position (*Tickseed-MPF interface*, Host commands);
+- path changes restarted the sequencer's scan and starved timeouts, failover and DRAIN: the
+  scan no longer restarts;
+- with all commands on one side the rate fell to 2.003 to 2.011 cycles per command: an
+  allocation refused in one cycle goes ahead of the matchers in the next, and ingress writes
+  first the beat whose lane pair the sender leaves free (2.000 measured);
+- `scan_en` was timed in no mode: shift mode leaves it free, and it is signed off there.
+
+The four runs of the extra bench (queue_contention, reset_in_command, flapping_timeouts,
+one_side_rate) fail on `01c552f` and pass now (`make fault-tests`, in CI). The flow also
+carries the spare cells, area recovery and decap of the 1.1 work, and a route-fix stage that
+resizes a cell and routes its nets again on the routed database.
+
+Figures below come from run signoff-10 (sources of commit `53e92ce`, layout of signoff-9
+with one routed resize; runs/signoff-10.rst, runs/signoff-9.rst). It printed **SIGNOFF FAIL**:
+27 checks passed, routing failed on one M4 corner-spacing violation, and mutants stand open
+on their pending row. The layout is not signed off. It was not a clean-checkout run: one
+clone built every stage from synthesis, and later commits were pulled into it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and bist | 1.176 ns | +1.9 ps in func and bist (passes, by little) | release-1.0 |
-| Hold at FF, every mode | 0 ps | func +3.1 ps, bist +4.1 ps, shift +3.1 ps (passes) | release-1.0 |
-| Reset removal, shift | 0 ps | +24.2 ps at FF (passes) | release-1.0 |
-| Slew and capacitance | Liberty limits | no pin over; worst slew 312 ps of 320 ps at FF, capacitance 17.5 of 23.04 fF | release-1.0 |
-| reg_clk insertion against clk | within 30 ps | +17.3 ps at SS, -16.3 ps at FF (passes) | release-1.0 own checks |
-| Macro clock advance | 40 to 60 ps at FF | 47.8 to 53.9 ps (passes) | release-1.0 own checks |
-| Clock skew at the flops | reported | clk 50.3 ps SS, 39.1 ps FF; reg_clk 45.8 ps SS, 12.5 ps FF | release-1.0 own checks |
-| Detailed-route DRC | clean | zero router markers after nine passes | release-1.0 (as route-8) |
-| Sign-off routing, DRC and LVS | clean | pass | release-1.0 |
-| Utilization | 52% (51.5 to 52.5) | 52.47% (passes) | release-1.0 own checks |
-| Die area | 78,500 to 79,300 um2 | 78,907 um2 (354.672 x 222.48 um) | release-1.0 |
-| SLVT share | at most 32% | 7.29% | release-1.0 own checks |
-| Static IR drop | 3% per rail | 2.14% on VDD, 1.98% on VSS (passes) | release-1.0 |
-| Power at 850 MHz | reported | 98.6 mW with the bench's workload | release-1.0 |
-| Scan shift | every chain at 10 ns, lengths within 5% | 16 chains of 788 or 789 flops pass; one capture through each of the 22 macro bypasses passes | release-1.0 own checks |
-| Control outputs after reset | none unknown | all 19 known (Icarus, four-state, final netlist) | release-1.0 own checks |
-| MBIST, all 22 macros | under 20,000 cycles | 5,124 on RTL and netlist; fault runs flag exactly the planted macros | release-1.0 own checks |
-| Sustained rate, latencies | 2.0 cycles per command; completion 6; data mover 2 | 2.000; 5; 2 | bench |
-| Coverage | 90% of lines and branches | 100% and 100% | CI |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | release-1.0 |
-| Gate-level simulation | every bench run | 24 of 24 | release-1.0 |
-| Cells | planned 50,000 | 79,393 after synthesis (LOG_DEPTH 768); 93,391 standard cells after routing | synth-3, release-1.0 |
-
-## Release 1.1, under way
-
-Release 1.1 keeps 1.0's RTL, outline, pins and pin orders and adds spare cells, decap and
-a metal-only ECO stage. On main now: the spare stage after scan stitching (42 clusters,
-802 cells with their ties), an area-recovery stage after the clock tree, decap in sparse
-tiles at the end of the global route, the spare-cell list in the hand-off views with its
-read-back, the own utilization check that prints spares and decap apart, and the
-metal-only ECO stage (`make metal-eco ECO=timeout_reset`) with its base-layer check and
-bad cases. The trial pass of runs/trial-1.1.rst (not a clean checkout, on commits
-4ebbda0 and 8decc45) reached the GDS with zero overflow, zero router markers, setup
-+2.2 ps and hold +3.2 ps on the flow's own timing, and 52.24% utilization on its global
-route.
-
-Open for 1.1: no sign-off run, own checks or views on that layout yet; the ECO case
-has not run on a layout with spares (only on a scratch copy of 1.0's); the integration
-notes' spare-cell section still holds FIGURE(...) placeholders for the final figures;
-the detailed route took 66 minutes and about 35 GB with the decap, against 50 minutes and
-24 GB; no clean-checkout release run. Release 1.0 is rebuilt from commit `01c552f` with
-`make signoff` in a clean checkout.
+| Setup at SS, func and bist | 1.176 ns | +0.08 ps in func and bist (passes, by very little) | signoff-10 |
+| Hold at FF, every mode | 0 ps | func +2.85 ps, bist +3.48 ps, shift +2.85 ps | signoff-10 |
+| Shift, with scan_en timed | 10 ns | setup +3.72 ns at SS, removal +25.7 ps at FF | signoff-10 |
+| Slew and capacitance | Liberty limits | no pin over; worst slew 309.2 ps of 320 at SS (signoff-9: 27 pins over) | signoff-10 |
+| Sign-off routing | clean | **fails**: 1 M4 corner-spacing violation on net10768 | signoff-10 |
+| Detailed-route markers | clean | zero after twelve passes (route-11); zero after the resize's reroute (fix-2) | route-11, fix-2 |
+| DRC and LVS | clean | pass | signoff-10 |
+| reg_clk insertion against clk | within 30 ps | +3.5 ps at SS, -26.6 ps at FF | signoff-10 own checks |
+| Macro clock advance | 40 to 60 ps at FF | 48.9 to 56.8 ps | signoff-10 own checks |
+| Clock skew at the flops | reported | clk 45.9 ps SS, 37.4 ps FF; reg_clk 46.1 ps SS, 11.9 ps FF | signoff-10 own checks |
+| Utilization | 52% (51.5 to 52.5) | 52.32% | signoff-10 own checks |
+| Die area | 78,500 to 79,300 um2 | 78,907 um2 (354.672 x 222.48 um) | signoff-10 |
+| SLVT share | at most 32% | 6.10% | signoff-10 own checks |
+| Static IR drop | 3% per rail | 1.91% on VDD, 1.71% on VSS | signoff-10 |
+| Power at 850 MHz | reported | 97.67 mW with the bench's workload | signoff-10 |
+| Scan shift | every chain at 10 ns, lengths within 5% | 16 chains of 785 or 786 flops; one capture through each of the 22 macro bypasses | signoff-10 own checks |
+| Control outputs after reset | none unknown | all 19 known | signoff-10 own checks |
+| MBIST, all 22 macros | under 20,000 cycles | 5,124 on RTL and netlist | signoff-10 own checks |
+| Sustained rate, latencies | 2.0 cycles per command; completion 6; data mover 2 | 2.000 (and 2.000 with all traffic on A or on B); 5; 2 | signoff-10 bench |
+| Coverage | 90% of lines and branches | 99.8% and 99.75% | signoff-10 |
+| Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open, tool row) and 19 of 20 | signoff-10 |
+| Gate-level simulation | every bench run | 24 of 24 | signoff-10 |
+| Cells | planned 50,000 | 79,735 after synthesis (LOG_DEPTH 768); 95,046 standard cells placed | signoff-10 |
 
 ## Building
 
@@ -74,46 +71,57 @@ Python 3, and rumur for the protocol models. `build/` needs about 10 GB.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` gives it three jobs): sign-off of the sources (design, bench, coverage, mutants), synthesis to placement, `signoff run --early`, the floorplan and stage checks, and the collar and top-bench mutant cases, each check shown failing once on a bad input |
+| `make ci` | the test command (`.ci/run` gives it three jobs): sign-off of the sources (design, bench with its extra bench, coverage, mutants), synthesis to placement, `signoff run --early`, the floorplan and stage checks, the collar and top-bench mutant cases, each check shown failing once on a bad input, and `fault-tests` |
+| `make fault-tests` | the four runs of the extra bench (queue_contention, reset_in_command, flapping_timeouts, one_side_rate) on `rtl/` and on release 1.0's RTL of commit `01c552f`: each must pass on the first and fail on the second with its own error line |
 | `make signoff` | the whole flow from a clean checkout, the whole `signoff run` in func, bist and shift, and beside it the own checks (`own-checks`: scan shift and capture, four-state reset, BIST on RTL and netlist, metrics) |
 | `make views` | the hand-off views in `build/views/`, each read back once by a tool, with the pin orders of `doc/pins/` held to the layout |
-| `make synth`, `place`, `cts`, `groute`, `route`, `eco`, `gds` | single stages into `build/`; a stage is redone only when the content of its inputs changes, and `build/pnr/stage_times.txt` holds each stage's start and end |
+| `make synth`, `place`, `cts`, `groute`, `route`, `fix`, `eco`, `gds` | single stages into `build/`; a stage is redone only when the content of its inputs changes, and `build/pnr/stage_times.txt` holds each stage's start and end |
 | `make congestion-map` | routing usage and pin density of a global route, summarized in a box |
-| `make mutant-proofs`, `model` | the equivalence proofs of the four surviving mutants and the protocol models (outside CI) |
-| `make metal-eco ECO=NAME` | a metal-only change on the spare cells of `build/pnr/final.odb` (case `tests/cases/metal_eco_NAME/`), routed incrementally and held to the base layers, into `build/metal_eco/NAME/`; `metal-eco-synth`, `metal-eco-signoff` and `base-layers-cases` give its changed RTL's netlist, its sign-off and the base-layer check's bad cases |
+| `make mutant-proofs`, `model` | the equivalence proofs of the five surviving mutants (5, 6, 7, 17, 24) with a case that must come out different and one that must stay undecided, and the protocol models (outside CI) |
+| `make metal-eco ECO=NAME` | (runs at commit `161ebb9`, on release 1.0's layout with spares added; not run on the present layout) a metal-only change on the spare cells of `build/pnr/final.odb` (case `tests/cases/metal_eco_NAME/`), routed incrementally and held to the base layers, into `build/metal_eco/NAME/`; `metal-eco-synth`, `metal-eco-signoff` and `base-layers-cases` give its changed RTL's netlist, its sign-off and the base-layer check's bad cases |
 
-`make signoff` routes once and takes that route straight to the ECO, which trims the macro
-clock advance and swaps threshold-voltage flavours for setup and hold, as the sixth and
-seventh passes did. `FIRST_ROUTE=route ECO_INPUT=build/pnr/8_2_reroute.odb` gives the older
-path with a repair on the first route's extracted parasitics and a second detailed route of
-the whole block. From a clean checkout (release-1.0) the stages to the GDS took 2 h 15 min (synthesis 2
-min, placement 18, clock tree 16, global route 34, detailed route 50 on 14 threads, ECO 8,
-final database and GDS 3.5), and the sign-off run with the own checks and views beside it
-1 h 53 min, so 4 h 8 min in all (`build/pnr/stage_times.txt`; the release run shared the
-machine with the sign-off run).
+`make signoff` routes once (up to 21 passes), repairs the route with the route-fix stage's
+resize list, and takes it to the ECO, which trims the macro clock advance and swaps
+threshold-voltage flavours for setup and hold. `FIRST_ROUTE=route ECO_INPUT=build/pnr/8_2_reroute.odb`
+gives the older path with a repair on the first route's extracted parasitics and a second
+detailed route of the whole block. In signoff-9 the stages took: placement 20.5 min, clock tree
+16.5, global route 42, detailed route 66 and again 68 (14 threads), ECO and final 13; the
+route fix 2 min and the sign-off with own checks and views 81 min in signoff-10
+(`build/pnr/stage_times.txt`). The resize list names one cell of this layout by place, so a
+layout that differs stops the route-fix stage until the list is renewed.
 
 The specification is *Tickseed-MPF specification*, the ports and registers are in
-*Tickseed-MPF interface*, and the chip team's notes in *Integration notes*. Run records,
-including the history of the passes, are in `runs/` (`runs/runs.csv` lists every run).
+*Tickseed-MPF interface*, and the chip team's notes in *Integration notes*. Run records are in
+`runs/` (`runs/runs.csv` lists every run).
 
 ## Closed and open
 
-Figures of commit `01c552f` (release-1.0, a clean checkout; later commits change only
-README.md, doc/integration.rst and runs/); records in
-runs/release-1.0.rst, and for the passes that led to the layout runs/signoff-8.rst,
-runs/eco-9.rst and runs/grt-10.rst.
+Figures of commit `53e92ce` (signoff-10); later commits change only documents, run records,
+`signoff/pending` and `doc/pins/west.txt` (renewed from the layout, which `make views` then
+held equal).
 
-Closed: the specification, review and protocol models; the frozen RTL; the testbench (twelve
-runs, full coverage, the mutants bar); the flow from synthesis to GDS; sign-off
-(SIGNOFF PASS from a clean checkout, `signoff/pending` empty): routing, DRC and LVS, setup
-and hold in every mode, slew, IR drop, the macro clock advance and reg_clk's insertion,
-utilization; the hand-off views and pin orders; the BIST and scan records; release 1.0.
+Closed: the four RTL mends and `scan_en` in shift, each RTL mend with a run that fails on
+release 1.0 and passes now; the whole bench (12 runs and the extra bench's 4); the
+interface notes on credit pulses, a second completion on a slot, reads during a write and
+statuses at a core reset; `rtl/tks_sync.sv` removed; electrical, slack, DRC, LVS and IR in
+every mode; every own check and view; CI (run ci-1, 32 min on a clean clone beside other runs).
 
 Open:
 
-- Thin margins: setup +1.9 ps at SS on one macro write-data path, hold +3.1 ps at FF,
-  worst slew 312 of 320 ps. A change of tool version or of any stage input may tip them.
-- The clean run took 4 h 8 min with a second sign-off run beside it, against the
-  estimate of 3 h 50 min from the earlier passes' stages.
-- `runs/signoff.csv` holds record-8's figures of the same layout; its wire length is still
-  signoff-7's (1.35907e+06 um against 1,359,013 um, within the record check's 2%).
+- Sign-off routing: one M4 corner-spacing violation on `net10768` after the resize (pending
+  row). The route fix's router reported the reroute clean; the next pass should route the
+  neighbour `net14518` again too, or repair that net's slew before the detailed route.
+- Mutants 25 of 30 (bar 26), pending row starting 'tool:': the command's analysis leaves
+  survivor 24 undecided at a fixed 20 s CPU limit, whatever the patience, while
+  `make mutant-proofs` proves 24 equivalent, as it does 5, 6, 7 and 17. Control survivor 110
+  (s1_valid of the allocator's half 0 not reset) makes the first candidate after a core reset
+  one cycle earlier, before any command can take it; this is reasoning, not a proof.
+- Thin margins: setup +0.08 ps at SS on the write data of data bank 3 lane 3, hold +2.85 ps.
+- The west pin order changed from release 1.0: `hc_last` now lies inside the `hc_` stretch.
+- The protocol models were not run (rumur is not installed here), and their arbiter keeps the
+  fixed order of before the one-sided rate mend.
+- Known weaknesses of the rate mend: completion matchers now wait more at the metadata
+  port (about 900 of 4,400 cycles against 400, a measurement outside the bench); one read per run is still refused when an
+  idle sender restarts; its timing claims were checked by inspection only.
+- The metal-only ECO stage runs at commit `161ebb9` (on release 1.0's layout with spares
+  added, not on this layout); its configuration still carries the old `hc_last` waiver.
