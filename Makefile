@@ -82,7 +82,7 @@ FIRST_ROUTE ?= single
 $(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^),ROUTE_STAGE=$(FIRST_ROUTE))
 
-$(PNR)/fix.stamp: flow/route_fix.tcl flow/route_fix_moves.txt flow/route_fix_resizes.txt flow/checks.tcl flow/settings.tcl $(PNR)/droute.stamp FORCE
+$(PNR)/fix.stamp: flow/route_fix.sh flow/route_fix.tcl flow/route_fix_check.tcl flow/route_fix_moves.txt flow/route_fix_resizes.txt flow/checks.tcl flow/settings.tcl $(PNR)/droute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/repair.stamp: flow/eco_repair.tcl flow/padding.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
@@ -189,13 +189,14 @@ $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
 # Repair on the first route's database (flow/route_fix.tcl): cells of
 # flow/route_fix_resizes.txt take a stronger master and cells of flow/route_fix_moves.txt move
 # along their rows, and their nets and the nets at the route's markers are routed again with
-# every other wire held. Marker repairs by it alone left 2 to 17 markers on the first route of
+# every other wire held, in rounds (flow/route_fix.sh) until the router's rule check, in a
+# session of its own, marks nothing around them. Marker repairs by it alone left 2 to 17 markers on the first route of
 # run signoff-9 (runs/fix-1.rst); the resize of signoff-10 routed clean.
 $(PNR)/8_fixed.odb: $(PNR)/fix.stamp $(PNR)/8_route.odb
 	$(stage_begin)
 	INPUT_DB=$(PNR)/8_route.odb DRC_REPORT=$(PNR)/reports/8_route_drc.rpt FIX_MOVES=flow/route_fix_moves.txt \
-	  FIX_RESIZES=flow/route_fix_resizes.txt OUTPUT_DB=$@.tmp \
-	  REPORT_DIR=$(PNR)/reports $(OPENROAD_ROUTE) flow/route_fix.tcl 2>&1 | tee $(PNR)/8_fix.log; \
+	  FIX_RESIZES=flow/route_fix_resizes.txt OUTPUT_DB=$@.tmp FIX_THREADS=$(ROUTE_THREADS) \
+	  REPORT_DIR=$(PNR)/reports flow/route_fix.sh $(OPENROAD_ROUTE) 2>&1 | tee $(PNR)/8_fix.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 	$(stage_end)

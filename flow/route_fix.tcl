@@ -5,11 +5,15 @@
 # sits on the pins of cells that abut. The nets that the markers of the first route's report
 # name, the nets of the moved cells, and the short signal nets with a wire shape within
 # FIX_MARGIN um of a marker lose their wires and are routed again along their global-route
-# guides. Every other net keeps its wires as fixed shapes. With no marker in the report and no
-# resize the database is written unchanged and no cell moves. Markers left after the repair stop the stage.
+# guides. Every other net keeps its wires as fixed shapes. The router's rule check then reads
+# the touched nets' extent, and the nets of what it marks are routed again in a further round
+# (see Routing rounds). With no marker in the report and no resize the database is written
+# unchanged and no cell moves. Markers of the router or of the rule check left after the last
+# round stop the stage.
 
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/checks.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
@@ -18,41 +22,48 @@ file mkdir $report_dir
 set margin [ord::microns_to_dbu [expr {[info exists ::env(FIX_MARGIN)] ? $::env(FIX_MARGIN) : 0.0}]]
 set margin_pins [expr {[info exists ::env(FIX_MARGIN_PINS)] ? $::env(FIX_MARGIN_PINS) : 4}]
 
-# Markers of the first route
-set handle [open $::env(DRC_REPORT)]
-set text [read $handle]
-close $handle
-set markers {}
-set marker_nets [dict create]
-set current {}
-foreach line [split $text "\n"] {
-  if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
-    set current [list type [string trim $type] nets {}]
-  } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        dict lappend current nets $name
+# Marker reports
+# A report of the router (detailed_route -output_drc, drt::check_drc -output_file) lists each
+# marker as its type, its sources and its box. A line of any other form stops the stage.
+proc read_markers {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  set current {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      set current [list type [string trim $type] nets {}]
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict lappend current nets $name
+        }
       }
+    } elseif {[regexp {^\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)$} \
+        $line -> x0 y0 x1 y1 layer]} {
+      if {$current eq {}} {
+        error "marker box without a violation type in $file: $line"
+      }
+      dict set current box [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+      dict set current layer $layer
+      lappend markers $current
+      puts "marker: [dict get $current type] on $layer at ($x0 $y0) - ($x1 $y1), nets [dict get $current nets]"
+      set current {}
+    } elseif {[string trim $line] ne ""} {
+      error "unread line in $file: $line"
     }
-  } elseif {[regexp {^\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)$} \
-      $line -> x0 y0 x1 y1 layer]} {
-    if {$current eq {}} {
-      error "marker box without a violation type: $line"
-    }
-    dict set current box [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-    dict set current layer $layer
-    lappend markers $current
-    puts "marker: [dict get $current type] on $layer at ($x0 $y0) - ($x1 $y1), nets [dict get $current nets]"
-    set current {}
-  } elseif {[string trim $line] ne ""} {
-    error "unread line in $::env(DRC_REPORT): $line"
   }
+  set expected [regexp -all -line {^violation type:} $text]
+  if {[llength $markers] != $expected} {
+    error "read [llength $markers] marker boxes of $expected markers in $file"
+  }
+  return $markers
 }
-set expected [regexp -all -line {^violation type:} $text]
-if {[llength $markers] != $expected} {
-  error "read [llength $markers] marker boxes of $expected markers"
-}
+
+# Markers of the first route
+set markers [read_markers $::env(DRC_REPORT)]
 
 # Resizes
 # Each line of FIX_RESIZES is an instance, its lower left corner in um as the first route left
@@ -229,6 +240,42 @@ foreach net [$block getNets] {
     dict set touched [$net getName] 1
   }
 }
+# Nets that an earlier round's rule check marked (flow/route_fix.sh), one name to a line
+set extra_nets {}
+if {[info exists ::env(FIX_EXTRA_NETS)] && [file exists $::env(FIX_EXTRA_NETS)]} {
+  set handle [open $::env(FIX_EXTRA_NETS)]
+  foreach line [split [read $handle] "\n"] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net == "NULL" || ![signal_net $net]} {
+      error "extra net $name is not a signal net of the database"
+    }
+    dict set touched $name 1
+    lappend extra_nets $name
+  }
+  close $handle
+}
+puts "route fix: extra nets of earlier rounds: $extra_nets"
+
+# Rounds and the rule check
+# The router does not weigh every rule against held wires: in run signoff-10 a rerouted wire
+# broke the M4 corner spacing to a held one, with no marker of the router. So after the route
+# the database is written to OUTPUT_DB, and the router's rule check (drt::check_drc) reads it
+# in a session of its own (flow/route_fix_check.tcl), over the touched nets' extent and
+# FIX_CHECK_HALO um around it, in gcells of FIX_CHECK_GCELL um, with FIX_THREADS threads.
+# (In the session that routed, the check missed that corner spacing.) If it marks anything,
+# the nets of its markers are added to FIX_EXTRA_NETS, OUTPUT_DB is deleted and the script
+# exits with status 3, and flow/route_fix.sh starts the next round from the first route's
+# database again. A second detailed_route in one session stopped with DRT-0218 on a net whose
+# guides had been put back.
+set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+set check_halo [ord::microns_to_dbu [expr {[info exists ::env(FIX_CHECK_HALO)] ? $::env(FIX_CHECK_HALO) : 2.0}]]
+set check_gcell [expr {[info exists ::env(FIX_CHECK_GCELL)] ? $::env(FIX_CHECK_GCELL) : 2.0}]
+set check_threads [expr {[info exists ::env(FIX_THREADS)] ? $::env(FIX_THREADS) : 8}]
+
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[llength [$net getGuides]] == 0} {
@@ -236,7 +283,7 @@ foreach name [dict keys $touched] {
   }
   odb::dbWire_destroy [$net getWire]
 }
-puts "route fix: [llength $markers] markers, wires of [dict size $touched] nets removed: [dict keys $touched]"
+puts "route fix round $round: [llength $markers] markers, wires of [dict size $touched] nets removed: [dict keys $touched]"
 
 # Held nets
 # The detailed router routes every net that has guides once more, and it drops the wire of a
@@ -311,7 +358,7 @@ foreach point [$block getAccessPoints] {
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set drc_report $report_dir/8_fix_drc.rpt
+set drc_report $report_dir/8_fix_drc_$round.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
 foreach {net swire wire} $held {
@@ -336,7 +383,7 @@ if {[file exists $drc_report]} {
   set left [regexp -all -line {^violation type:} [read $handle]]
   close $handle
 }
-puts "route fix: $left router markers after the repair"
+puts "route fix round $round: $left router markers after the repair"
 if {$left > 0} {
   error "the repair left $left markers ($drc_report)"
 }
@@ -350,6 +397,80 @@ foreach name [dict keys $touched] {
 if {[llength $unrouted] > 0} {
   error "repaired nets without wires: $unrouted"
 }
+
+# The check's box: every wire shape of the touched nets, and the halo
+set x0 {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] == "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {$x0 eq {}} {
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$shape xMin])}]
+        set y0 [expr {min($y0, [$shape yMin])}]
+        set x1 [expr {max($x1, [$shape xMax])}]
+        set y1 [expr {max($y1, [$shape yMax])}]
+      }
+    }
+  }
+}
+if {$x0 eq {}} {
+  error "the touched nets have no wire shapes to check"
+}
+set die [$block getDieArea]
+set check_box [list [expr {max([$die xMin], $x0 - $check_halo)}] [expr {max([$die yMin], $y0 - $check_halo)}] \
+  [expr {min([$die xMax], $x1 + $check_halo)}] [expr {min([$die yMax], $y1 + $check_halo)}]]
+set check_report $report_dir/8_fix_check_$round.rpt
+set check_log $report_dir/8_fix_check_$round.log
 check_placement -verbose
 check_antennas -report_file $report_dir/8_fix_antennas.rpt
 write_db $::env(OUTPUT_DB)
+if {[catch {exec env CHECK_DB=$::env(OUTPUT_DB) CHECK_BOX=$check_box CHECK_REPORT=$check_report \
+    CHECK_GCELL=$check_gcell [info nameofexecutable] -threads $check_threads -no_init -exit \
+    $flow_dir/route_fix_check.tcl >& $check_log} message]} {
+  error "the rule check of round $round failed ($check_log): $message"
+}
+set handle [open $check_log]
+set log [read $handle]
+close $handle
+if {![regexp -line {^route fix check: markers (\d+)$} $log -> kept]} {
+  error "the rule check of round $round left no marker count in $check_log"
+}
+set found [read_markers $check_report]
+if {[llength $found] != $kept} {
+  error "the rule check of round $round reports [llength $found] markers and keeps $kept"
+}
+puts [format "route fix round %d: %d markers of the rule check in (%.3f %.3f) - (%.3f %.3f)" $round [llength $found] \
+  {*}[lmap value $check_box {ord::dbu_to_microns $value}]]
+if {[llength $found] > 0} {
+  set added {}
+  foreach marker $found {
+    foreach name [dict get $marker nets] {
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        error "marker net $name is not in the database"
+      }
+      if {[signal_net $net] && ![dict exists $touched $name] && $name ni $added} {
+        lappend added $name
+      }
+    }
+  }
+  if {[llength $added] == 0 || ![info exists ::env(FIX_EXTRA_NETS)]} {
+    error "the rule check's markers name no further signal net to route again ($check_report)"
+  }
+  file delete $::env(OUTPUT_DB)
+  set handle [open $::env(FIX_EXTRA_NETS) a]
+  foreach name $added {
+    puts $handle $name
+  }
+  close $handle
+  puts "route fix round $round: nets for the next round: $added"
+  exit 3
+}
