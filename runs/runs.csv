@@ -89,3 +89,7 @@ signoff-9,eco-11 with the sources of fa8fb69,whole sign-off,func/bist/shift,0.08
 ci-1,clean clone of fa8fb69,.ci/run,,,,,,,,,"passed in 32 min 27 s beside the second detailed route and sign-off-9 (function sign-off OPEN on the mutants row, fault-tests: each of the four runs passes on rtl/ and fails on 01c552f with its own error line)"
 fix-2,route-11 (53e92ce),route fix,,,,,,0,,,"resize of place10768 (BUFx5 to BUFx12f, net10768 and its input net routed again with every other wire held): zero router markers after 11 passes; sign-off's routing check then found one M4 corner-spacing violation on net10768 (signoff-10)"
 signoff-10,fix-2 and eco with the sources of 53e92ce,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"SIGNOFF FAIL, 27 passed; failed: routing (1 M4 corner spacing on net10768); open: mutants (25 of 30); electrical passes (worst slew 309.2 ps); IR 1.91%/1.71%; power 97.67 mW; own checks and views pass; runs/signoff.csv renewed (--record); 81 minutes; see runs/signoff-10.rst"
+mutants-6,RTL and bench of 0f3f249 (sources of 95dcc6e),mutants,,,,,,,,,"signoff 1.6d, signoff run --only mutants -j 4: the same 25 of 30 (83.3%, bar 85%) and 19 of 20 in control, survivors 5, 6, 7, 17, 24 and control 110; the proof of 24 again stops at the fixed prlimit --cpu=20"
+fix-3,route-11 (c87c16c),route fix,,,,,,0,,,"route fix in rounds with the router's rule check in a session of its own over the touched nets (flow/route_fix.sh): round 1 marked the M4 corner spacing of net10768 and net14518 that signoff-10 found, round 2 with net14518 routed again left no marker of the router or of the check; 2 rounds, 6.3 min at 8 threads"
+signoff-11,fix-3 and eco with the sources of c87c16c,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF FAIL, 27 passed; routing clean (0 router violations, every rule item passes) and failed only on its item pending/rules, since the pending routing row had nothing left under it; open: mutants (25 of 30); every other figure as in signoff-10; own checks and views pass; 87 minutes (15:50 to 17:17 UTC)"
+ci-2,clean clone of c87c16c,.ci/run,,,,,,,,,"passed in 33 min 30 s beside the route fix, ECO and sign-off-11 (function sign-off OPEN on the mutants row)"
