@@ -93,3 +93,4 @@ mutants-6,RTL and bench of 0f3f249 (sources of 95dcc6e),mutants,,,,,,,,,"signoff
 fix-3,route-11 (c87c16c),route fix,,,,,,0,,,"route fix in rounds with the router's rule check in a session of its own over the touched nets (flow/route_fix.sh): round 1 marked the M4 corner spacing of net10768 and net14518 that signoff-10 found, round 2 with net14518 routed again left no marker of the router or of the check; 2 rounds, 6.3 min at 8 threads"
 signoff-11,fix-3 and eco with the sources of c87c16c,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF FAIL, 27 passed; routing clean (0 router violations, every rule item passes) and failed only on its item pending/rules, since the pending routing row had nothing left under it; open: mutants (25 of 30); every other figure as in signoff-10; own checks and views pass; 87 minutes (15:50 to 17:17 UTC)"
 ci-2,clean clone of c87c16c,.ci/run,,,,,,,,,"passed in 33 min 30 s beside the route fix, ECO and sign-off-11 (function sign-off OPEN on the mutants row)"
+signoff-12,fix-3 and eco of c87c16c with the sources of ca5dc33,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, tool row); routing passes (0 router violations); IR 1.91%; power 97.67 mW; own checks and views pass; 80 minutes; see runs/signoff-12.rst"

@@ -6,7 +6,7 @@ completion returns, sends it to controller A or B of the drive that owns the LUN
 on the other controller when a path is lost or the command times out. It is one flat block in
 ASAP7 at 850 MHz, with MBIST on every macro and 16 scan chains.
 
-![Final layout of run signoff-10](runs/signoff-10.png)
+![Final layout of run signoff-12](runs/signoff-12.png)
 
 Release 1.0 (commit `01c552f`, run release-1.0) is signed off and released; it is rebuilt
 with `make signoff` in a clean checkout of that commit. Main has since taken the mends of four
@@ -26,41 +26,46 @@ faults found by driving release 1.0 at its ports, and one constraint gap:
 The four runs of the extra bench (queue_contention, reset_in_command, flapping_timeouts,
 one_side_rate) fail on `01c552f` and pass now (`make fault-tests`, in CI). The flow also
 carries the spare cells, area recovery and decap of the 1.1 work, and a route-fix stage that
-resizes a cell and routes its nets again on the routed database.
+resizes a cell and routes its nets again on the routed database, in rounds, until the router's
+rule check in a session of its own marks nothing around them.
 
-Figures below come from run signoff-10 (sources of commit `53e92ce`, layout of signoff-9
-with one routed resize; runs/signoff-10.rst, runs/signoff-9.rst). It printed **SIGNOFF FAIL**:
-27 checks passed, routing failed on one M4 corner-spacing violation, and mutants stand open
-on their pending row. The layout is not signed off. It was not a clean-checkout run: one
-clone built every stage from synthesis, and later commits were pulled into it.
+Figures below come from run signoff-12 (`make signoff SIGNOFF_FLAGS=--record` at commit
+`ca5dc33`, on the layout that the route fix, ECO, final and GDS stages of commit `c87c16c`
+made from the first route route-11, the same first route as in signoff-9 and signoff-10;
+runs/signoff-12.rst, runs/signoff-10.rst, runs/signoff-9.rst). It printed **SIGNOFF OPEN**:
+28 checks passed, and nothing failed but the mutants item, which stands open on its pending
+row (a 'tool:' row). The layout is not signed off, since only SIGNOFF PASS is. It was not a
+clean-checkout run: one clone built the stages from synthesis to the first route at commits
+`0f3f249` to `ff5a971`, and the later commits were pulled into it (runs/signoff-9.rst names
+each).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and bist | 1.176 ns | +0.08 ps in func and bist (passes, by very little) | signoff-10 |
-| Hold at FF, every mode | 0 ps | func +2.85 ps, bist +3.48 ps, shift +2.85 ps | signoff-10 |
-| Shift, with scan_en timed | 10 ns | setup +3.72 ns at SS, removal +25.7 ps at FF | signoff-10 |
-| Slew and capacitance | Liberty limits | no pin over; worst slew 309.2 ps of 320 at SS (signoff-9: 27 pins over) | signoff-10 |
-| Sign-off routing | clean | **fails**: 1 M4 corner-spacing violation on net10768 | signoff-10 |
-| Detailed-route markers | clean | zero after twelve passes (route-11); zero after the resize's reroute (fix-2) | route-11, fix-2 |
-| DRC and LVS | clean | pass | signoff-10 |
-| reg_clk insertion against clk | within 30 ps | +3.5 ps at SS, -26.6 ps at FF | signoff-10 own checks |
-| Macro clock advance | 40 to 60 ps at FF | 48.9 to 56.8 ps | signoff-10 own checks |
-| Clock skew at the flops | reported | clk 45.9 ps SS, 37.4 ps FF; reg_clk 46.1 ps SS, 11.9 ps FF | signoff-10 own checks |
-| Utilization | 52% (51.5 to 52.5) | 52.32% | signoff-10 own checks |
-| Die area | 78,500 to 79,300 um2 | 78,907 um2 (354.672 x 222.48 um) | signoff-10 |
-| SLVT share | at most 32% | 6.10% | signoff-10 own checks |
-| Static IR drop | 3% per rail | 1.91% on VDD, 1.71% on VSS | signoff-10 |
-| Power at 850 MHz | reported | 97.67 mW with the bench's workload | signoff-10 |
-| Scan shift | every chain at 10 ns, lengths within 5% | 16 chains of 785 or 786 flops; one capture through each of the 22 macro bypasses | signoff-10 own checks |
-| Control outputs after reset | none unknown | all 19 known | signoff-10 own checks |
-| MBIST, all 22 macros | under 20,000 cycles | 5,124 on RTL and netlist | signoff-10 own checks |
-| Sustained rate, latencies | 2.0 cycles per command; completion 6; data mover 2 | 2.000 (and 2.000 with all traffic on A or on B); 5; 2 | signoff-10 bench |
-| Coverage | 90% of lines and branches | 99.8% and 99.75% | signoff-10 |
-| Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open, tool row) and 19 of 20 | signoff-10 |
-| Gate-level simulation | every bench run | 24 of 24 | signoff-10 |
-| Cells | planned 50,000 | 79,735 after synthesis (LOG_DEPTH 768); 95,046 standard cells placed | signoff-10 |
+| Setup at SS, func and bist | 1.176 ns | +0.08 ps in func and bist (passes, by very little) | signoff-12 |
+| Hold at FF, every mode | 0 ps | func +2.85 ps, bist +3.48 ps, shift +2.85 ps | signoff-12 |
+| Shift, with scan_en timed | 10 ns | setup +3.72 ns at SS, removal +25.7 ps at FF | signoff-12 |
+| Slew and capacitance | Liberty limits | no pin over; worst slew 309.2 ps of 320 at SS (signoff-9: 27 pins over) | signoff-12 |
+| Sign-off routing | clean | clean: 0 router violations, no open or short (signoff-10: 1 M4 corner spacing) | signoff-12 |
+| Detailed-route markers | clean | zero after twelve passes (route-11); the route fix's second round left none of the router or of its rule check (fix-3) | route-11, fix-3 |
+| DRC and LVS | clean | pass | signoff-12 |
+| reg_clk insertion against clk | within 30 ps | +3.5 ps at SS, -26.6 ps at FF | signoff-12 own checks |
+| Macro clock advance | 40 to 60 ps at FF | 48.9 to 56.8 ps | signoff-12 own checks |
+| Clock skew at the flops | reported | clk 45.9 ps SS, 37.4 ps FF; reg_clk 46.1 ps SS, 11.9 ps FF | signoff-12 own checks |
+| Utilization | 52% (51.5 to 52.5) | 52.32% | signoff-12 own checks |
+| Die area | 78,500 to 79,300 um2 | 78,907 um2 (354.672 x 222.48 um) | signoff-12 |
+| SLVT share | at most 32% | 6.10% | signoff-12 own checks |
+| Static IR drop | 3% per rail | 1.91% on VDD, 1.71% on VSS | signoff-12 |
+| Power at 850 MHz | reported | 97.67 mW with the bench's workload | signoff-12 |
+| Scan shift | every chain at 10 ns, lengths within 5% | 16 chains of 785 or 786 flops; one capture through each of the 22 macro bypasses | signoff-12 own checks |
+| Control outputs after reset | none unknown | all 19 known | signoff-12 own checks |
+| MBIST, all 22 macros | under 20,000 cycles | 5,124 on RTL and netlist | signoff-12 own checks |
+| Sustained rate, latencies | 2.0 cycles per command; completion 6; data mover 2 | 2.000 (and 2.000 with all traffic on A or on B); 5; 2 | signoff-12 bench |
+| Coverage | 90% of lines and branches | 99.8% and 99.75% | signoff-12 |
+| Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open, tool row) and 19 of 20 | signoff-12 |
+| Gate-level simulation | every bench run | 24 of 24 | signoff-12 |
+| Cells | planned 50,000 | 79,735 after synthesis (LOG_DEPTH 768); 95,046 standard cells placed | signoff-12 |
 
 ## Building
 
@@ -86,9 +91,10 @@ threshold-voltage flavours for setup and hold. `FIRST_ROUTE=route ECO_INPUT=buil
 gives the older path with a repair on the first route's extracted parasitics and a second
 detailed route of the whole block. In signoff-9 the stages took: placement 20.5 min, clock tree
 16.5, global route 42, detailed route 66 and again 68 (14 threads), ECO and final 13; the
-route fix 2 min and the sign-off with own checks and views 81 min in signoff-10
-(`build/pnr/stage_times.txt`). The resize list names one cell of this layout by place, so a
-layout that differs stops the route-fix stage until the list is renewed.
+route fix 6.3 min in two rounds (fix-3), ECO to GDS 14.4 min, and the sign-off with own
+checks and views 80 min in signoff-12 (`build/pnr/stage_times.txt`). The resize list names
+one cell of this layout by place, so a layout that differs stops the route-fix stage until
+the list is renewed.
 
 The specification is *Tickseed-MPF specification*, the ports and registers are in
 *Tickseed-MPF interface*, and the chip team's notes in *Integration notes*. Run records are in
@@ -96,23 +102,23 @@ The specification is *Tickseed-MPF specification*, the ports and registers are i
 
 ## Closed and open
 
-Figures of commit `53e92ce` (signoff-10); later commits change only documents, run records,
-`signoff/pending` and `doc/pins/west.txt` (renewed from the layout, which `make views` then
-held equal).
+Figures of commit `ca5dc33` (signoff-12); commits after it change only documents and run
+records. The integration notes' spare-cell and decap figures name run signoff-10, whose
+placement the route fix left as it was (cell area, cell counts and flavour shares are equal in
+signoff-12).
 
 Closed: the four RTL mends and `scan_en` in shift, each RTL mend with a run that fails on
 release 1.0 and passes now; the whole bench (12 runs and the extra bench's 4); the
 interface notes on credit pulses, a second completion on a slot, reads during a write and
-statuses at a core reset; `rtl/tks_sync.sv` removed; electrical, slack, DRC, LVS and IR in
-every mode; every own check and view; CI (run ci-1, 32 min on a clean clone beside other runs).
+statuses at a core reset; `rtl/tks_sync.sv` removed; routing, electrical, slack, DRC, LVS and
+IR in every mode; every own check and view; CI (run ci-2, 33.5 min on a clean clone of
+`c87c16c` beside other runs).
 
 Open:
 
-- Sign-off routing: one M4 corner-spacing violation on `net10768` after the resize (pending
-  row). The route fix's router reported the reroute clean; the next pass should route the
-  neighbour `net14518` again too, or repair that net's slew before the detailed route.
-- Mutants 25 of 30 (bar 26), pending row starting 'tool:': the command's analysis leaves
-  survivor 24 undecided at a fixed 20 s CPU limit, whatever the patience, while
+- Mutants 25 of 30 (bar 26), pending row starting 'tool:', the one item that keeps the
+  verdict from SIGNOFF PASS: the command's analysis leaves survivor 24 undecided at a fixed
+  20 s CPU limit, whatever the patience, and did so again with signoff 1.6d (mutants-6), while
   `make mutant-proofs` proves 24 equivalent, as it does 5, 6, 7 and 17. Control survivor 110
   (s1_valid of the allocator's half 0 not reset) makes the first candidate after a core reset
   one cycle earlier, before any command can take it; this is reasoning, not a proof.
@@ -121,7 +127,8 @@ Open:
 - The protocol models were not run (rumur is not installed here), and their arbiter keeps the
   fixed order of before the one-sided rate mend.
 - Known weaknesses of the rate mend: completion matchers now wait more at the metadata
-  port (about 900 of 4,400 cycles against 400, a measurement outside the bench); one read per run is still refused when an
-  idle sender restarts; its timing claims were checked by inspection only.
+  port (about 900 of 4,400 cycles against 400, a measurement outside the bench); one read per
+  run is still refused when an idle sender restarts; its timing claims were checked by
+  inspection only.
 - The metal-only ECO stage runs at commit `161ebb9` (on release 1.0's layout with spares
   added, not on this layout); its configuration still carries the old `hc_last` waiver.
