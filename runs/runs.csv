@@ -94,3 +94,4 @@ fix-3,route-11 (c87c16c),route fix,,,,,,0,,,"route fix in rounds with the router
 signoff-11,fix-3 and eco with the sources of c87c16c,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF FAIL, 27 passed; routing clean (0 router violations, every rule item passes) and failed only on its item pending/rules, since the pending routing row had nothing left under it; open: mutants (25 of 30); every other figure as in signoff-10; own checks and views pass; 87 minutes (15:50 to 17:17 UTC)"
 ci-2,clean clone of c87c16c,.ci/run,,,,,,,,,"passed in 33 min 30 s beside the route fix, ECO and sign-off-11 (function sign-off OPEN on the mutants row)"
 signoff-12,fix-3 and eco of c87c16c with the sources of ca5dc33,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, tool row); routing passes (0 router violations); IR 1.91%; power 97.67 mW; own checks and views pass; 80 minutes; see runs/signoff-12.rst"
+ci-3,clean clone of a9ad505,.ci/run,,,,,,,,,"passed (exit 0) in 35 min 48 s, with no other run on the machine (function sign-off OPEN on the mutants row)"

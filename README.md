@@ -111,8 +111,8 @@ Closed: the four RTL mends and `scan_en` in shift, each RTL mend with a run that
 release 1.0 and passes now; the whole bench (12 runs and the extra bench's 4); the
 interface notes on credit pulses, a second completion on a slot, reads during a write and
 statuses at a core reset; `rtl/tks_sync.sv` removed; routing, electrical, slack, DRC, LVS and
-IR in every mode; every own check and view; CI (run ci-2, 33.5 min on a clean clone of
-`c87c16c` beside other runs).
+IR in every mode; every own check and view; CI (run ci-3, 35.8 min on a clean clone of
+`a9ad505`).
 
 Open:
 
