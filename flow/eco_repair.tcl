@@ -83,7 +83,8 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
+# The legalization window of the global-route stage (flow/groute.tcl gives its reason).
+detailed_placement -max_displacement 54
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

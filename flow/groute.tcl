@@ -32,6 +32,18 @@ set groute_slew_margin 20
 set decap_tile 10.0
 set decap_density_max 0.10
 set decap_pin_density_max 2.0
+# Legalization window. The repairs below buffer long wires at points along their routes,
+# and some of those points lie over the data mover band, where two macros and the hard
+# blockage between them leave 53.4 um without rows (x 149.2 to 202.6 um, over both
+# tiers). A buffer there lies up to 26.7 um from the nearest row, and the placer's
+# default window of 500 sites (27.0 um) leaves no room once the channel sites beside the
+# band are taken. The window is twice that half-span, in microns, both ways.
+set legalize_window 54
+proc legalize {report_dir tag} {
+  global legalize_window
+  detailed_placement -max_displacement $legalize_window \
+    -report_file_name $report_dir/7_legalize_$tag.json
+}
 set core_inputs {}
 set register_inputs {}
 foreach port [all_inputs] {
@@ -143,7 +155,7 @@ estimate_parasitics -global_routing
 repair_design_every_net -slew_margin $groute_slew_margin -cap_margin $cap_margin \
   -max_wire_length $max_wire_length
 global_route -start_incremental
-detailed_placement
+legalize $report_dir repair_design
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_design.rpt {*}$allow
 
 estimate_parasitics -global_routing
@@ -152,7 +164,7 @@ repair_timing_bist -setup -setup_margin $setup_margin -hold -hold_margin $hold_m
   -max_buffer_percent 5
 repair_reset_removal_shift $reset_removal_margin $report_dir/7_shift_resets.rpt free
 global_route -start_incremental
-detailed_placement
+legalize $report_dir repair_timing
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_timing.rpt {*}$allow
 
 # Electrical repair after the timing repair
@@ -165,7 +177,7 @@ estimate_parasitics -global_routing
 repair_design_every_net -slew_margin $groute_slew_margin -cap_margin $cap_margin \
   -max_wire_length $max_wire_length
 global_route -start_incremental
-detailed_placement
+legalize $report_dir repair_final
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_final.rpt {*}$allow
 
 # Antennas
