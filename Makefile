@@ -190,7 +190,9 @@ $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
 # flow/route_fix_resizes.txt take a stronger master and cells of flow/route_fix_moves.txt move
 # along their rows, and their nets and the nets at the route's markers are routed again with
 # every other wire held, in rounds (flow/route_fix.sh) until the router's rule check, in a
-# session of its own, marks nothing around them. Marker repairs by it alone left 2 to 17 markers on the first route of
+# session of its own, marks nothing around them. An entry of either list whose cell is not at
+# its listed place belongs to another layout and is not applied ($(PNR)/reports/8_fix_lists.rpt
+# says which). Marker repairs by it alone left 2 to 17 markers on the first route of
 # run signoff-9 (runs/fix-1.rst); the resize of signoff-10 routed clean.
 $(PNR)/8_fixed.odb: $(PNR)/fix.stamp $(PNR)/8_route.odb
 	$(stage_begin)
@@ -380,6 +382,28 @@ check-flow-cases: $(PNR)/4_place.odb
 	  echo "unmatched_sdc: the stage check passed a bad constraint"; exit 1; \
 	fi
 	@echo "unmatched_sdc: stage check failed as it must"; grep 'match nothing' $(PNR)/cases/unmatched_sdc.log
+	@rm -rf $(PNR)/cases/route_fix_other_layout $(PNR)/cases/route_fix_unknown_master
+	@mkdir -p $(PNR)/cases/route_fix_other_layout $(PNR)/cases/route_fix_unknown_master
+	@: > $(PNR)/cases/route_fix_no_markers.rpt
+	@INPUT_DB=$(PNR)/4_place.odb DRC_REPORT=$(PNR)/cases/route_fix_no_markers.rpt FIX_MOVES=flow/route_fix_moves.txt \
+	  FIX_RESIZES=tests/cases/route_fix_other_layout.txt OUTPUT_DB=$(PNR)/cases/route_fix_other_layout/out.odb \
+	  FIX_THREADS=$(THREADS) REPORT_DIR=$(PNR)/cases/route_fix_other_layout flow/route_fix.sh $(OPENROAD) \
+	  > $(PNR)/cases/route_fix_other_layout.log 2>&1 \
+	  || { echo "route_fix_other_layout: the route fix stopped on another layout's list"; tail -5 $(PNR)/cases/route_fix_other_layout.log; exit 1; }
+	@test -s $(PNR)/cases/route_fix_other_layout/out.odb \
+	  && test "$$(grep -c ': not applied, ' $(PNR)/cases/route_fix_other_layout/8_fix_lists.rpt)" -eq 2 \
+	  && ! grep -q ': applied at ' $(PNR)/cases/route_fix_other_layout/8_fix_lists.rpt \
+	  || { echo "route_fix_other_layout: the route fix applied an entry of another layout or wrote no database"; exit 1; }
+	@echo "route_fix_other_layout: neither entry applied, database written"; cat $(PNR)/cases/route_fix_other_layout/8_fix_lists.rpt
+	@if INPUT_DB=$(PNR)/4_place.odb DRC_REPORT=$(PNR)/cases/route_fix_no_markers.rpt FIX_MOVES=flow/route_fix_moves.txt \
+	    FIX_RESIZES=tests/cases/route_fix_unknown_master.txt OUTPUT_DB=$(PNR)/cases/route_fix_unknown_master/out.odb \
+	    FIX_THREADS=$(THREADS) REPORT_DIR=$(PNR)/cases/route_fix_unknown_master flow/route_fix.sh $(OPENROAD) \
+	    > $(PNR)/cases/route_fix_unknown_master.log 2>&1; then \
+	  echo "route_fix_unknown_master: the route fix passed a resize to no master"; exit 1; \
+	fi
+	@grep -q 'resize: no master BUFx99_ASAP7_75t_L' $(PNR)/cases/route_fix_unknown_master.log \
+	  || { echo "route_fix_unknown_master: the route fix did not stop on the master"; exit 1; }
+	@echo "route_fix_unknown_master: the route fix stopped as it must"
 
 # Unit testbench of the MBIST collar
 # Mutant 29 changes the collar's scan bypass, which reaches the ports only in test mode, so

@@ -7,9 +7,11 @@
 # FIX_MARGIN um of a marker lose their wires and are routed again along their global-route
 # guides. Every other net keeps its wires as fixed shapes. The router's rule check then reads
 # the touched nets' extent, and the nets of what it marks are routed again in a further round
-# (see Routing rounds). With no marker in the report and no resize the database is written
-# unchanged and no cell moves. Markers of the router or of the rule check left after the last
-# round stop the stage.
+# (see Routing rounds). The two lists are written for one layout: an entry whose cell is not
+# at its listed place belongs to another layout and is not applied, and the stage's report
+# 8_fix_lists.rpt says so (see Layout of the lists). With no marker in the report and no
+# resize applied the database is written unchanged and no cell moves. Markers of the router or
+# of the rule check left after the last round stop the stage.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -65,10 +67,42 @@ proc read_markers {file} {
 # Markers of the first route
 set markers [read_markers $::env(DRC_REPORT)]
 
+# Layout of the lists
+# Each entry of FIX_RESIZES and FIX_MOVES names a cell and its lower left corner in um on the
+# first route that the entry was written for. The flow is not bit-exact from one machine to
+# another: a placement that differs a little gives the repair buffers other names and places.
+# An entry whose instance is missing or stands elsewhere is therefore not applied, so that no
+# list changes a cell of another layout, and each entry's outcome is written to
+# 8_fix_lists.rpt and to the log. The layout is then judged as it is, by sign-off.
+set lists_report [open $report_dir/8_fix_lists.rpt w]
+proc entry_applies {kind name x_um y_um} {
+  global block lists_report
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    set line [format "%s %s: not applied, no such instance in this layout" $kind $name]
+    set applies 0
+  } else {
+    lassign [$inst getLocation] x y
+    if {$x != [ord::microns_to_dbu $x_um] || $y != [ord::microns_to_dbu $y_um]} {
+      set line [format "%s %s: not applied, at (%.3f %.3f) in this layout, listed at (%s %s)" $kind $name \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $x_um $y_um]
+      set applies 0
+    } else {
+      set line [format "%s %s: applied at (%s %s)" $kind $name $x_um $y_um]
+      set applies 1
+    }
+  }
+  puts $lists_report $line
+  flush $lists_report
+  puts "route fix: $line"
+  return $applies
+}
+
 # Resizes
 # Each line of FIX_RESIZES is an instance, its lower left corner in um as the first route left
 # it, and the master it takes, of the same height. A wider master grows east into free space;
-# a cell found elsewhere or a target that overlaps another cell stops the stage.
+# a cell found elsewhere is not resized (see Layout of the lists), and an unknown master or a
+# target that overlaps another cell stops the stage.
 set resizes {}
 if {[info exists ::env(FIX_RESIZES)]} {
   set handle [open $::env(FIX_RESIZES)]
@@ -80,13 +114,20 @@ if {[info exists ::env(FIX_RESIZES)]} {
     if {[llength $line] != 4 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
       error "unread line in $::env(FIX_RESIZES): $line"
     }
-    lappend resizes $line
+    if {[[ord::get_db] findMaster [lindex $line 3]] == "NULL"} {
+      error "resize: no master [lindex $line 3]"
+    }
+    if {[entry_applies resize {*}[lrange $line 0 2]]} {
+      lappend resizes $line
+    }
   }
   close $handle
 }
 
 if {[llength $markers] == 0 && [llength $resizes] == 0} {
-  puts "route fix: no markers and no resizes, the database is unchanged"
+  puts $lists_report "moves: not read, since no marker and no applied resize leaves a net to route"
+  close $lists_report
+  puts "route fix: no markers and no resize applied, the database is unchanged"
   write_db $::env(OUTPUT_DB)
   exit
 }
@@ -110,9 +151,9 @@ foreach marker $markers {
 
 # Cell moves
 # Each line of FIX_MOVES is an instance, its lower left corner in um as the first route left
-# it, and the sites to move it, east when positive. A cell found elsewhere, or a target that
-# overlaps another cell or leaves its row, stops the stage, so a list written for one layout
-# never moves a cell of another.
+# it, and the sites to move it, east when positive. A cell found elsewhere is not moved (see
+# Layout of the lists), and a target that overlaps another cell or leaves its row stops the
+# stage.
 set handle [open $::env(FIX_MOVES)]
 set move_lines [split [read $handle] "\n"]
 close $handle
@@ -127,15 +168,11 @@ foreach line $move_lines {
     error "unread line in $::env(FIX_MOVES): $line"
   }
   lassign $line name x_um y_um sites
+  if {![entry_applies move $name $x_um $y_um]} {
+    continue
+  }
   set inst [$block findInst $name]
-  if {$inst == "NULL"} {
-    error "move: no instance $name"
-  }
   lassign [$inst getLocation] x y
-  if {$x != [ord::microns_to_dbu $x_um] || $y != [ord::microns_to_dbu $y_um]} {
-    error [format "move: %s is at (%.3f %.3f), not at (%s %s)" $name [ord::dbu_to_microns $x] \
-      [ord::dbu_to_microns $y] $x_um $y_um]
-  }
   set row_found NULL
   foreach row [$block getRows] {
     set box [$row getBBox]

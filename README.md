@@ -93,8 +93,10 @@ detailed route of the whole block. In signoff-9 the stages took: placement 20.5 
 16.5, global route 42, detailed route 66 and again 68 (14 threads), ECO and final 13; the
 route fix 6.3 min in two rounds (fix-3), ECO to GDS 14.4 min, and the sign-off with own
 checks and views 80 min in signoff-12 (`build/pnr/stage_times.txt`). The resize list names
-one cell of this layout by place, so a layout that differs stops the route-fix stage until
-the list is renewed.
+one cell of this layout by place. The flow is not bit-exact from one machine to another, and
+on a layout where that cell is missing or stands elsewhere the entry is not applied
+(`build/pnr/reports/8_fix_lists.rpt` says so) and sign-off judges the net as it is;
+`make check-flow-cases` runs the stage on such a list.
 
 The specification is *Tickseed-MPF specification*, the ports and registers are in
 *Tickseed-MPF interface*, and the chip team's notes in *Integration notes*. Run records are in
