@@ -95,3 +95,4 @@ signoff-11,fix-3 and eco with the sources of c87c16c,whole sign-off,func/bist/sh
 ci-2,clean clone of c87c16c,.ci/run,,,,,,,,,"passed in 33 min 30 s beside the route fix, ECO and sign-off-11 (function sign-off OPEN on the mutants row)"
 signoff-12,fix-3 and eco of c87c16c with the sources of ca5dc33,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, tool row); routing passes (0 router violations); IR 1.91%; power 97.67 mW; own checks and views pass; 80 minutes; see runs/signoff-12.rst"
 ci-3,clean clone of a9ad505,.ci/run,,,,,,,,,"passed (exit 0) in 35 min 48 s, with no other run on the machine (function sign-off OPEN on the mutants row)"
+clean-1,clean checkout of 36c9c2c; then e5b6db2 and 6377f86,synthesis to detailed route,,,,,0,,,,"make groute from an empty build folder: first legalization at global route passed with a largest move of 26.9 um (default window 27.0 um), stopped for the mend; make signoff at e5b6db2: global route 0 overflow, legalization moves at most 26.9/7.4/26.4 um within the 54 um window; detailed route passes 41,777 and 9,605 markers (signoff-9: 41,716 and 9,146), in its third pass when the session's time for runs ended; no route fix, ECO, GDS or sign-off; see runs/clean-1.rst"

@@ -8,8 +8,9 @@ ASAP7 at 850 MHz, with MBIST on every macro and 16 scan chains.
 
 ![Final layout of run signoff-12](runs/signoff-12.png)
 
-Release 1.0 (commit `01c552f`, run release-1.0) is signed off and released; it is rebuilt
-with `make signoff` in a clean checkout of that commit. Main has since taken the mends of four
+Release 1.0 (commit `01c552f`, run release-1.0) is signed off and released; its flow
+legalizes the global route's repairs in the placer's default window too, so that a rebuild by
+`make signoff` in a clean checkout of it may stop as in runs/clean-1.rst (not tried). Main has since taken the mends of four
 faults found by driving release 1.0 at its ports, and one constraint gap:
 
 - issue-queue entries lost or sent twice when ingress and the sequencer fill one queue: the
@@ -37,7 +38,10 @@ runs/signoff-12.rst, runs/signoff-10.rst, runs/signoff-9.rst). It printed **SIGN
 row (a 'tool:' row). The layout is not signed off, since only SIGNOFF PASS is. It was not a
 clean-checkout run: one clone built the stages from synthesis to the first route at commits
 `0f3f249` to `ff5a971`, and the later commits were pulled into it (runs/signoff-9.rst names
-each).
+each). No build of a clean checkout has reached sign-off yet: `make signoff` from a clean
+checkout of `36c9c2c` stopped at the global route's first legalization (DPL-0036), and a clean
+build with the mend gives another layout (runs/clean-1.rst), so runs/signoff.csv holds
+figures of a layout that a clean build does not make.
 
 ## Targets and results
 
@@ -104,8 +108,10 @@ The specification is *Tickseed-MPF specification*, the ports and registers are i
 
 ## Closed and open
 
-Figures of commit `ca5dc33` (signoff-12); commits after it change only documents and run
-records. The integration notes' spare-cell and decap figures name run signoff-10, whose
+Figures of commit `ca5dc33` (signoff-12), on a layout made by the flow of `c87c16c`; the
+commits after it change documents and run records, the legalization window of the global-route
+stage (`e5b6db2`) and the route-fix stage's handling of list entries of another layout
+(`6377f86`). The integration notes' spare-cell and decap figures name run signoff-10, whose
 placement the route fix left as it was (cell area, cell counts and flavour shares are equal in
 signoff-12).
 
@@ -118,6 +124,23 @@ IR in every mode; every own check and view; CI (run ci-3, 35.8 min on a clean cl
 
 Open:
 
+- `make signoff` from a clean checkout has not reached sign-off. From `36c9c2c` it stopped on
+  two machines at the global route's first legalization (DPL-0036): a repair buffer over the
+  data mover band, where 53.4 um lie without rows, needs up to 26.7 um of move, and the
+  placer's default window is 27.0 um (a clean build here moved one by 26.9 um). The stage now
+  legalizes within 54 um (`e5b6db2`), and the route-fix stage no longer stops where its resize
+  list names a cell that stands elsewhere (`6377f86`). The clean build of those commits here
+  (clean-1, runs/clean-1.rst) passed global route with zero overflow and moves of at most
+  26.9 um, and its detailed route was in its third pass (41,777 and 9,605 markers after the
+  first two) when the session's time for runs ended; the route fix, ECO, GDS and sign-off of
+  a clean build did not run, and their figures are not known.
+- A clean build's layout differs from signoff-12's, so on it the route fix's resize of
+  `place10768` (the slew miss of signoff-9) may not apply, and the slew of that net, whose
+  cause lies in the global route's repair on estimated wires, is then judged only by
+  sign-off's electrical check.
+- On this machine the clean build's stages took 1.5 to 2.1 times those of signoff-9
+  (placement 29.8 min, clock tree 34.9, global route 73.9, detailed route over 110 min for
+  two passes and part of a third).
 - Mutants 25 of 30 (bar 26), pending row starting 'tool:', the one item that keeps the
   verdict from SIGNOFF PASS: the command's analysis leaves survivor 24 undecided at a fixed
   20 s CPU limit, whatever the patience, and did so again with signoff 1.6d (mutants-6), while
