@@ -82,7 +82,7 @@ FIRST_ROUTE ?= single
 $(PNR)/droute.stamp: flow/droute.tcl flow/checks.tcl flow/settings.tcl $(PNR)/groute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^),ROUTE_STAGE=$(FIRST_ROUTE))
 
-$(PNR)/fix.stamp: flow/route_fix.sh flow/route_fix.tcl flow/route_fix_check.tcl flow/route_fix_moves.txt flow/route_fix_resizes.txt flow/checks.tcl flow/settings.tcl $(PNR)/droute.stamp FORCE
+$(PNR)/fix.stamp: flow/route_fix.sh flow/route_fix.tcl flow/route_fix_place.tcl flow/route_fix_check.tcl flow/route_fix_moves.txt flow/route_fix_resizes.txt flow/checks.tcl flow/settings.tcl $(PNR)/droute.stamp FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PNR)/repair.stamp: flow/eco_repair.tcl flow/padding.tcl flow/spef.tcl flow/extract.tcl flow/modes.tcl flow/corners.tcl flow/checks.tcl flow/settings.tcl flow/route_settings.tcl $(wildcard constraints/*.sdc) $(PNR)/droute.stamp FORCE
@@ -404,6 +404,18 @@ check-flow-cases: $(PNR)/4_place.odb
 	@grep -q 'resize: no master BUFx99_ASAP7_75t_L' $(PNR)/cases/route_fix_unknown_master.log \
 	  || { echo "route_fix_unknown_master: the route fix did not stop on the master"; exit 1; }
 	@echo "route_fix_unknown_master: the route fix stopped as it must"
+	@DATABASE=$(PNR)/4_place.odb $(OPENROAD) scripts/flow_tests/route_fix_place.tcl > $(PNR)/cases/route_fix_place.log 2>&1 \
+	  || { echo "route_fix_place: the resize place test failed"; grep '^FAIL\|Error' $(PNR)/cases/route_fix_place.log; exit 1; }
+	@test "$$(grep -c '^PASS' $(PNR)/cases/route_fix_place.log)" -eq 3 \
+	  || { echo "route_fix_place: the resize place test did not report its three cases"; exit 1; }
+	@echo "route_fix_place: east, west and no room as the row's cells give"; grep '^PASS' $(PNR)/cases/route_fix_place.log
+	@if PLACE_SCRIPT=tests/cases/route_fix_place_east_only.tcl DATABASE=$(PNR)/4_place.odb \
+	    $(OPENROAD) scripts/flow_tests/route_fix_place.tcl > $(PNR)/cases/route_fix_place_east_only.log 2>&1; then \
+	  echo "route_fix_place_east_only: the resize place test passed a place that grows east alone"; exit 1; \
+	fi
+	@grep -q '^FAIL west' $(PNR)/cases/route_fix_place_east_only.log \
+	  || { echo "route_fix_place_east_only: the test did not fail on the west case"; exit 1; }
+	@echo "route_fix_place_east_only: the resize place test failed as it must"
 
 # Unit testbench of the MBIST collar
 # Mutant 29 changes the collar's scan bypass, which reaches the ports only in test mode, so

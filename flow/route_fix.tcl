@@ -1,21 +1,24 @@
 # Repair of the detailed route's last markers on the routed database
 #
-# The cells of FIX_RESIZES take a stronger master, where a net's slew is over its limit, and
-# the cells of FIX_MOVES move along their rows by whole sites into free space, where a marker
+# The cells of FIX_RESIZES take a stronger master, where a net's slew is over its limit,
+# growing east into free sites or, where a cell stands east of them, west
+# (flow/route_fix_place.tcl), and the cells of FIX_MOVES move along their rows by whole sites
+# into free space, where a marker
 # sits on the pins of cells that abut. The nets that the markers of the first route's report
 # name, the nets of the moved cells, and the short signal nets with a wire shape within
 # FIX_MARGIN um of a marker lose their wires and are routed again along their global-route
 # guides. Every other net keeps its wires as fixed shapes. The router's rule check then reads
 # the touched nets' extent, and the nets of what it marks are routed again in a further round
 # (see Routing rounds). The two lists are written for one layout: an entry whose cell is not
-# at its listed place belongs to another layout and is not applied, and the stage's report
-# 8_fix_lists.rpt says so (see Layout of the lists). With no marker in the report and no
+# at its listed place, or a resize with no room beside its cell, belongs to another layout and
+# is not applied, and the stage's report 8_fix_lists.rpt says so (see Layout of the lists). With no marker in the report and no
 # resize applied the database is written unchanged and no cell moves. Markers of the router or
 # of the rule check left after the last round stop the stage.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/route_fix_place.tcl
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
@@ -75,8 +78,9 @@ set markers [read_markers $::env(DRC_REPORT)]
 # list changes a cell of another layout, and each entry's outcome is written to
 # 8_fix_lists.rpt and to the log. The layout is then judged as it is, by sign-off.
 set lists_report [open $report_dir/8_fix_lists.rpt w]
-proc entry_applies {kind name x_um y_um} {
-  global block lists_report
+set resize_sides [dict create]
+proc entry_applies {kind name x_um y_um {master {}}} {
+  global block lists_report resize_sides
   set inst [$block findInst $name]
   if {$inst == "NULL"} {
     set line [format "%s %s: not applied, no such instance in this layout" $kind $name]
@@ -87,6 +91,18 @@ proc entry_applies {kind name x_um y_um} {
       set line [format "%s %s: not applied, at (%.3f %.3f) in this layout, listed at (%s %s)" $kind $name \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $x_um $y_um]
       set applies 0
+    } elseif {$master ne {}} {
+      lassign [resize_place $block $inst $master] new_x reason
+      if {$new_x eq {}} {
+        set line [format "%s %s: not applied, no room for %s at (%s %s) in this layout: %s" $kind $name \
+          [$master getName] $x_um $y_um $reason]
+        set applies 0
+      } else {
+        set line [format "%s %s: applied at (%s %s), as %s growing %s to (%.3f %s)" $kind $name $x_um $y_um \
+          [$master getName] $reason [ord::dbu_to_microns $new_x] $y_um]
+        dict set resize_sides $name $reason
+        set applies 1
+      }
     } else {
       set line [format "%s %s: applied at (%s %s)" $kind $name $x_um $y_um]
       set applies 1
@@ -100,9 +116,10 @@ proc entry_applies {kind name x_um y_um} {
 
 # Resizes
 # Each line of FIX_RESIZES is an instance, its lower left corner in um as the first route left
-# it, and the master it takes, of the same height. A wider master grows east into free space;
-# a cell found elsewhere is not resized (see Layout of the lists), and an unknown master or a
-# target that overlaps another cell stops the stage.
+# it, and the master it takes, of the same height. A wider master grows east into free sites
+# or, where another cell stands east, west (flow/route_fix_place.tcl). A cell found elsewhere,
+# or with no room on either side, is not resized (see Layout of the lists), and the entry's
+# line in 8_fix_lists.rpt names the cells in the way. An unknown master stops the stage.
 set resizes {}
 if {[info exists ::env(FIX_RESIZES)]} {
   set handle [open $::env(FIX_RESIZES)]
@@ -117,7 +134,7 @@ if {[info exists ::env(FIX_RESIZES)]} {
     if {[[ord::get_db] findMaster [lindex $line 3]] == "NULL"} {
       error "resize: no master [lindex $line 3]"
     }
-    if {[entry_applies resize {*}[lrange $line 0 2]]} {
+    if {[entry_applies resize {*}[lrange $line 0 2] [[ord::get_db] findMaster [lindex $line 3]]]} {
       lappend resizes $line
     }
   }
@@ -225,16 +242,13 @@ foreach line $resizes {
   if {[$master getHeight] != [[$inst getMaster] getHeight]} {
     error "resize: $master_name is not as high as $old_master"
   }
-  set box [$inst getBBox]
-  set new_x_max [expr {$x + [$master getWidth]}]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
-        [$other_box xMin] < $new_x_max && [$other_box xMax] > $x} {
-      error "resize: $name as $master_name overlaps [$other getName]"
-    }
+  # The place is found again after the moves, which must have left it as the list's reading found it.
+  lassign [resize_place $block $inst $master] new_x side
+  if {$new_x eq {} || $side ne [dict get $resize_sides $name]} {
+    error "resize: $name as $master_name has no room after the moves: $side"
   }
   $inst swapMaster $master
+  $inst setLocation $new_x $y
   if {[[$inst getMaster] getName] ne $master_name} {
     error "resize: $name did not take $master_name"
   }
@@ -244,7 +258,8 @@ foreach line $resizes {
       dict set touched [$net getName] 1
     }
   }
-  puts "resize: $name from $old_master to $master_name"
+  puts [format "resize: %s from %s to %s, growing %s, at (%.3f %.3f)" $name $old_master $master_name $side \
+    [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $y]]
 }
 
 set path [odb::dbWirePath]
