@@ -6,7 +6,8 @@
 # parasitics come from a SPEF that a session of its own extracted, since
 # extract_parasitics drops the router's patch shapes from the database that it reads.
 # ECO_PHASE=setup trims the macro clock advance on the macro branch's cells and then
-# swaps for setup in func and bist; ECO_PHASE=hold, in a session of its own on that
+# swaps for setup in func and bist, then drivers of nets over the slew target one flavour
+# faster; ECO_PHASE=hold, in a session of its own on that
 # phase's database, swaps for hold in every mode (the hold section says why).
 
 source [file dirname [info script]]/corners.tcl
@@ -34,6 +35,16 @@ set hold_setup_keep_ps 30
 # Hold is swapped up to this slack, not to zero: on eco-6 sign-off's own extraction read
 # the worst hold path 0.8 ps worse than the flow did (2.8 against 2.0 ps).
 set hold_swap_target_ps 3.0
+
+# Slew at the slow corner: the driver of a net whose worst pin is over this slew is swapped
+# one flavour faster, in rounds. The limit is the library's 320 ps; the 15 ps below it are
+# for sign-off's own extraction, whose slew against this flow's has not been measured. The
+# first route of a clean build (run clean-1) read 13 pins of two nets at 321 to 331 ps
+# on this flow's extraction, with no cell that the route-fix list names among them.
+set slew_swap_target_ps 305
+# A hold swap does not slow a cell whose net is over this slew, so that a slower flavour
+# does not take the net over the limit.
+set hold_slew_keep_ps 280
 
 proc flavour_of {master} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -163,7 +174,7 @@ proc swap_for_setup {} {
 # delays invalidated), so the hold swaps run in a session of their own, which reads only
 # slacks after its swaps.
 proc hold_candidates {chosen} {
-  global hold_setup_keep_ps hold_swap_target_ps
+  global hold_setup_keep_ps hold_swap_target_ps hold_slew_keep_ps
   set ends [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
     -slack_max $hold_swap_target_ps -sort_by_slack]
   # Every path's cells are read before any setup slack: reading a pin's setup slack
@@ -194,6 +205,9 @@ proc hold_candidates {chosen} {
         if {$pin != "" && [get_property $pin slack_max] < $hold_setup_keep_ps} {
           set keep 0
         }
+        if {$keep && [$iterm getNet] != "NULL" && [net_worst_slew [$iterm getNet]] > $hold_slew_keep_ps} {
+          set keep 0
+        }
       }
     }
     if {$keep} {
@@ -202,6 +216,84 @@ proc hold_candidates {chosen} {
   }
   puts "hold: $path_count paths under $hold_swap_target_ps ps, [dict size $chosen] cells chosen so far"
   return $chosen
+}
+
+# Worst slew at the slow corner over a net's driver and loads, in ps
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin != ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Signal nets over the slew target, worst first: {net slew driver}, driver NULL where the
+# net has no cell driver
+proc nets_over_slew {target} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set slew [net_worst_slew $net]
+    if {$slew <= $target} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lappend over [list $net $slew $driver]
+  }
+  return [lsort -real -decreasing -index 1 $over]
+}
+
+# Slew: the driver of each net over the target one flavour faster, in rounds, clock nets
+# aside (a clock cell's flavour moves its branch's arrival). What is left is written to
+# 8_eco_slew.rpt and printed.
+proc swap_for_slew {report_file} {
+  global slew_swap_target_ps
+  set swaps 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set over [nets_over_slew $slew_swap_target_ps]
+    set round_swaps 0
+    foreach entry $over {
+      lassign $entry net slew driver
+      if {$driver == "NULL" || [$net getSigType] == "CLOCK"} {
+        continue
+      }
+      set faster [other_flavour $driver 1]
+      if {$faster != "NULL"} {
+        puts [format "slew: %s %.1f ps, driver %s %s to %s" [$net getName] $slew [$driver getName] \
+          [[$driver getMaster] getName] [$faster getName]]
+        $driver swapMaster $faster
+        incr round_swaps
+      }
+    }
+    incr swaps $round_swaps
+    puts "slew round $round: [llength $over] nets over $slew_swap_target_ps ps, $round_swaps swaps"
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  set handle [open $report_file w]
+  set over [nets_over_slew $slew_swap_target_ps]
+  puts $handle "Nets over $slew_swap_target_ps ps of slew at the slow corner after $swaps swaps: [llength $over]"
+  foreach entry $over {
+    lassign $entry net slew driver
+    set master [expr {$driver == "NULL" ? "port" : [[$driver getMaster] getName]}]
+    puts $handle [format "%s %.1f ps driver %s (%s)%s" [$net getName] $slew \
+      [expr {$driver == "NULL" ? "-" : [$driver getName]}] $master \
+      [expr {$slew > 320.0 ? " over the limit" : ""}]]
+  }
+  close $handle
+  puts "ECO: $swaps swaps for slew, [llength $over] nets left over $slew_swap_target_ps ps ($report_file)"
+  return $swaps
 }
 
 proc each_mode {what} {
@@ -375,6 +467,8 @@ if {$phase == "setup"} {
   worst_slacks "after the setup swaps, bist"
   set_case_analysis 0 [get_ports mbist_mode]
   puts "ECO: $setup_swaps swaps for setup"
+  swap_for_slew $report_dir/8_eco_slew.rpt
+  worst_slacks "after the slew swaps, func"
 } elseif {$phase == "hold"} {
   # Every mode's candidates first (shift with its 10 ns period leaves setup far from
   # binding, so it is read for hold alone), then one set of swaps.
