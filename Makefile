@@ -190,9 +190,10 @@ $(PNR)/8_route.odb: $(PNR)/droute.stamp $(PNR)/7_grt.odb
 # flow/route_fix_resizes.txt take a stronger master and cells of flow/route_fix_moves.txt move
 # along their rows, and their nets and the nets at the route's markers are routed again with
 # every other wire held, in rounds (flow/route_fix.sh) until the router's rule check, in a
-# session of its own, marks nothing around them. An entry of either list whose cell is not at
-# its listed place belongs to another layout and is not applied ($(PNR)/reports/8_fix_lists.rpt
-# says which). Marker repairs by it alone left 2 to 17 markers on the first route of
+# session of its own, marks nothing around them. A resized cell grows east, or west where a
+# cell stands east of it. An entry of either list whose cell is not at its listed place, or a
+# resize with no room on either side, belongs to another layout and is not applied
+# ($(PNR)/reports/8_fix_lists.rpt says which). Marker repairs by it alone left 2 to 17 markers on the first route of
 # run signoff-9 (runs/fix-1.rst); the resize of signoff-10 routed clean.
 $(PNR)/8_fixed.odb: $(PNR)/fix.stamp $(PNR)/8_route.odb
 	$(stage_begin)

@@ -72,9 +72,20 @@ nets; the three legalizations moved cells by at most 26.9, 7.4 and 26.4 um (none
 flow's func setup after its repair +15.0 ps with the repair's margin on estimates; decap
 37,161 cells, 11,562.4 um2 (signoff-9: 37,158 cells, 11,561.6 um2).
 
-Detailed route began at 06:33 UTC. Its first passes left 41,777 and 9,605 markers
-(signoff-9: 41,716 and 9,146), so this layout is not the one of signoff-9 to 12, though
-synthesis, the scripts and ``place10768``'s place are the same. At 08:25 UTC, when the
-session's time for runs ended, the route was in its third pass; it did not finish, and the
-route fix, ECO, GDS and sign-off of this build did not run. No figure of a clean-checkout
-build's sign-off exists yet.
+Detailed route ran from 06:33 to 09:19 UTC (2 h 38 min in the router at 14 threads): 13
+passes, with 41,777, 9,605, 7,669, 627, 180, 54, 40, 31, 31, 2, 2, 1 and 0 markers
+(signoff-9's first two: 41,716 and 9,146), so this layout is not the one of signoff-9 to 12,
+though synthesis, the scripts and ``place10768``'s place are the same.
+
+The route-fix stage of 6377f86 then stopped: ``place10768`` stands at its listed place, but
+``place10333`` (BUFx4) abuts it four sites east, where the layout of signoff-9 had free sites::
+
+   route fix: resize place10768: applied at (328.536 68.310)
+   Error: route_fix.tcl, 248 resize: place10768 as BUFx12f_ASAP7_75t_L overlaps place10333
+
+The flow's own extraction of this first route (``flow/spef.tcl`` and a slew report with
+``constraints/func.sdc`` in a session of their own) listed no pin of ``net10768`` over the
+limit (a BUFx16f repair buffer sits on it here) and 13 pins of two other nets over the 320 ps slew
+limit at SS: ``net11815`` (BUFx4 ``place11815``, 49 loads, up to 330.8 ps) and ``_053191_``
+(AO21x1 ``_112144_`` on 19.4 fF of wire, 323.5 ps). The mends of both, and the stages from the
+route fix to sign-off on this first route, are in runs/signoff-13.rst.

@@ -95,4 +95,6 @@ signoff-11,fix-3 and eco with the sources of c87c16c,whole sign-off,func/bist/sh
 ci-2,clean clone of c87c16c,.ci/run,,,,,,,,,"passed in 33 min 30 s beside the route fix, ECO and sign-off-11 (function sign-off OPEN on the mutants row)"
 signoff-12,fix-3 and eco of c87c16c with the sources of ca5dc33,whole sign-off,func/bist/shift,0.08,,2.85,0,0,52.32,12954.9,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, tool row); routing passes (0 router violations); IR 1.91%; power 97.67 mW; own checks and views pass; 80 minutes; see runs/signoff-12.rst"
 ci-3,clean clone of a9ad505,.ci/run,,,,,,,,,"passed (exit 0) in 35 min 48 s, with no other run on the machine (function sign-off OPEN on the mutants row)"
-clean-1,clean checkout of 36c9c2c; then e5b6db2 and 6377f86,synthesis to detailed route,,,,,0,,,,"make groute from an empty build folder: first legalization at global route passed with a largest move of 26.9 um (default window 27.0 um), stopped for the mend; make signoff at e5b6db2: global route 0 overflow, legalization moves at most 26.9/7.4/26.4 um within the 54 um window; detailed route passes 41,777 and 9,605 markers (signoff-9: 41,716 and 9,146), in its third pass when the session's time for runs ended; no route fix, ECO, GDS or sign-off; see runs/clean-1.rst"
+clean-1,clean checkout of 36c9c2c; then e5b6db2 and 6377f86,synthesis to detailed route,,,,,0,,,,"make groute from an empty build folder: first legalization at global route passed with a largest move of 26.9 um (default window 27.0 um), stopped for the mend; make signoff at e5b6db2: global route 0 overflow, legalization moves at most 26.9/7.4/26.4 um within the 54 um window; detailed route 13 passes to 0 markers (first two 41,777 and 9,605; signoff-9: 41,716 and 9,146); the route fix of 6377f86 stopped (resize of place10768 overlaps place10333); the flow's extraction read 13 pins of two nets over 320 ps; see runs/clean-1.rst and runs/signoff-13.rst"
+signoff-13,route fix of bace0d3 and ECO to GDS of ffaab3d on the first route of clean-1,whole sign-off,func/bist/shift,10.88,,3.51,0,0,52.34,12965.4,"make signoff: SIGNOFF OPEN, 29 passed, open: mutants (25 of 30, tool row); record passes against signoff-12 figures; worst slew 308.7 ps; IR 1.81%; power 97.72 mW; own checks pass but macro clock advance (u_meta.g_bank[1] 60.0 ps at FF, limit 60), make signoff exit 2; 143 minutes; see runs/signoff-13.rst"
+ci-4,clean clone of ffaab3d,.ci/run,,,,,,,,,"passed (exit 0) in 54 min 57 s, with the ECO, GDS and sign-off of signoff-13 running beside it"
